@@ -1,0 +1,395 @@
+Ardmore-OFDR block plan
+=======================
+
+Ardmore-OFDR is the signal-processing core of a polarization-resolved Jones-matrix
+OFDR analyzer, built in IHP SG13G2 for 137 MHz. It takes two 14-bit detector channels
+and a k-clock phase from the ADC front end, resamples each state block to a linear
+optical-frequency grid, windows it, transforms the four state and detector records with
+a 1,024-point real FFT, forms the Jones matrix of every range bin and reports local
+retardance and PDL for 512 segments per sweep.
+
+The design has two levels. The channel partition ``ofdr_chan`` is hardened once and
+placed four times (``u_chan0`` to ``u_chan3``). The top ``ofdr_top`` holds the ADC
+interface, the k-clock tracker, the window table, the Jones stage, the eigen unit, the
+result buffer and the register port. About 80,000 cells and 14 SRAMs are placed.
+
+The port and register behaviour is specified in the interface document
+(*Ardmore-OFDR interface*). This plan covers the function, numerics, schedule,
+floorplan, clocking and power.
+
+Normal operation
+----------------
+
+A sweep carries two input polarization states. Each state block is 1,024 sample pairs,
+one pair every 10 cycles, so a state lasts 10,240 cycles and a sweep 20,480, with no
+gap between sweeps at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - state
+     - detector
+     - quadrant
+     - Jones element
+   * - ``u_chan0``
+     - 0
+     - 0
+     - NW
+     - J11
+   * - ``u_chan1``
+     - 0
+     - 1
+     - NE
+     - J21
+   * - ``u_chan2``
+     - 1
+     - 0
+     - SW
+     - J12
+   * - ``u_chan3``
+     - 1
+     - 1
+     - SE
+     - J22
+
+Rows of the Jones matrix are detectors and columns are input states.
+
+Cycles from the start of sweep k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - activity
+   * - 0 to 10,240
+     - state 0 captured by ``u_chan0`` and ``u_chan1``
+   * - 10,240 to 20,480
+     - state 1 captured by ``u_chan2`` and ``u_chan3``; FFT of ``u_chan0`` and ``u_chan1``
+   * - 20,480 to 24,576
+     - FFT of ``u_chan2`` and ``u_chan3`` (budget 4,096 cycles)
+   * - 24,576 to about 28,700
+     - Jones pass of sweep k, one bin every 8 cycles; spectra released at its end
+   * - 30,720
+     - earliest FFT start of ``u_chan0`` and ``u_chan1`` for sweep k+1
+
+A partition keeps its spectrum until the top releases it. If its next record is
+complete while the spectrum is still held, the FFT start waits, and the capture buffer
+keeps the record until the same state of the next sweep. The Jones pass therefore has
+about 2,000 cycles of margin at full rate, and a late pass delays the next FFT instead
+of corrupting a spectrum.
+
+Results are written to the result buffer during the Jones pass and leave on the 32-bit
+stream as the sink accepts them. A sweep whose Jones pass finds the result buffer not
+empty is dropped whole and counted, so the stream framing is never broken.
+
+Special cases
+-------------
+
+- A sweep is aborted and counted on a framing error (state strobe misplaced or missing,
+  pairs closer than 10 cycles), a short record, a phase jump, a partition overrun, or an
+  ``adc_sweep`` before its 2,048th pair. An extra ``adc_sweep`` also starts the next sweep.
+- An abort sends ``ctl_abort`` to the partitions whose latest armed record belongs to the
+  aborted sweep. Each cancels that record, its FFT whether waiting or running, and its
+  spectrum if held. A spectrum of an older sweep that is still in its Jones pass stays
+  held. No stale spectrum can therefore be paired with the next sweep.
+- A dropped sweep releases all four spectra at once and re-arms nothing, since capture of
+  the next sweep has already begun.
+- Disabling the engine lets a sweep that is being captured finish. The engine counts as
+  disabled once that capture has ended; window table access is refused and flagged until
+  then, and ``STATUS`` shows it.
+
+Numerics
+--------
+
+All arithmetic is fixed point and defined bit for bit by the reference model
+(``model/ofdr``). The main formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - ADC samples
+     - 14-bit two's complement
+   * - k-clock phase
+     - 16-bit unsigned, wraps; unwrapped into 32 bits per sweep
+   * - resample fraction
+     - 6 bits (64 interpolator phases)
+   * - interpolator coefficients
+     - 16-bit signed, scale 2^14, Lagrange over ``TAPS`` taps
+   * - interpolated and windowed points
+     - 16-bit signed
+   * - window coefficient
+     - 16-bit unsigned, scale 2^16, w[j] = w[1023-j]
+   * - twiddle factors
+     - 16-bit signed quarter-wave table, C[i] = round(32767 cos(2 pi i/1024)), i = 0 to 256
+   * - spectrum bins
+     - 16-bit signed real and imaginary, common scale 1/1024 in all four partitions
+   * - Jones trace T
+     - 35-bit complex, exact
+   * - determinant product D
+     - 37-bit complex mantissa and a 6-bit exponent
+   * - result
+     - retardance 16-bit unsigned (pi = 32768), PDL 16-bit unsigned (1/256 dB)
+
+Resampling
+  The tracker unwraps the phase from pair 0 of each sweep and keeps one grid of points
+  ``g * STEP`` across both states. A grid point crossed between pairs I-1 and I gives a
+  resample position with fraction ``floor((G - U[I-1]) * 64 / (U[I] - U[I-1]))``. A state's
+  record is the first 1,024 crossings whose interval lies between local pairs ``TAPS/2``
+  and ``1024 - TAPS/2``, so that every tap lies inside the block. A state with fewer such
+  crossings is a short record. More than two crossings in one interval is a phase jump.
+
+FFT
+  The 1,024 real points x form z[m] = x[2m] + j x[2m+1]. A 512-point radix-2
+  decimation-in-frequency FFT runs in place, one butterfly per cycle, and every pass
+  scales by one half with rounding. Address L lies in bank parity(L) at word L[8:1], so
+  both operands of every butterfly lie in different banks. A real-input split pass pairs
+  Z[k] with Z[512-k] in place; for 170 of the 255 pairs both lie in one bank and the pair
+  takes two cycles. Bin n is read from address bitrev(n). The Nyquist bin is dropped.
+
+Jones stage
+  For bin n the stage forms M(n) from the four spectra. State 1's record starts d grid
+  steps after state 0's, which turns its bin n by 2 pi d n/1024. The stage rotates the
+  state-1 bins back by the same angle before forming M(n); without this, a fibre with no
+  birefringence would show a retardance of 2 pi d/1024 per segment. It then forms the
+  trace T of M(n) adj(M(n-1)) and D = det M(n) det M(n-1), with the identity for n = 0.
+
+Eigen unit
+  The eigenvalues are the roots of l^2 - T l + D = 0. Retardance is
+  ``|arg(l1 conj(l2))|`` and PDL is ``|20 log10(|l1|/|l2|)|``. Both are unchanged by a
+  common scale of the product, so T is shifted by s bits and D by 2s bits per segment,
+  with s from the larger of 2 msb(T) and msb(D). A single shift on both would change the
+  eigenvalues. The unit is a pipeline of CORDIC stages, one per cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``adc_if``
+     - top
+     - west port registers, sweep and state framing, block length, pair spacing
+   * - ``kclk_tracker``
+     - top
+     - phase unwrap, grid crossings, fraction divider, record rule, d
+   * - ``window_ctrl``
+     - top
+     - window table reads and writes
+   * - ``chan_feed``
+     - top
+     - samples, positions, coefficients and commands, registered at the centre
+   * - ``sweep_ctrl``
+     - top
+     - sweep sequencer, arms, aborts, releases, Jones start, clock-gate enables
+   * - ``jones``
+     - top
+     - bin reads, state-1 rotation, trace and determinant
+   * - ``eigen``
+     - top
+     - eigenvalues, retardance and PDL
+   * - ``result_buf``
+     - top
+     - result buffer and the 32-bit stream
+   * - ``reg_port``, ``regs``
+     - top
+     - request capture on ``reg_clk``, handshake crossing, register file on ``clk``
+   * - ``interp``
+     - chan
+     - ``TAPS``-tap polyphase interpolator
+   * - ``window_pack``
+     - chan
+     - window multiply, rounding, four points per capture word
+   * - ``chan_ctrl``
+     - chan
+     - record, FFT and spectrum state, status
+   * - ``fft_ctrl``, ``butterfly``, ``real_split``, ``twiddle_rom``
+     - chan
+     - FFT passes, bank mapping, real-input split
+   * - ``bin_port``
+     - chan
+     - bin reads with fixed latency
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_capture``, each partition
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 1,024 windowed points, 4 per word
+   * - ``u_bank0``, ``u_bank1``, each partition
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - FFT data, then the 512-bin spectrum
+   * - window table, top
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 512 coefficients of a symmetric window
+   * - result buffer, top
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 512 results of one sweep
+
+Each macro sits behind a wrapper with its BIST inputs tied off and its DLY inputs tied
+to 1. Every SRAM output goes straight into a flop at the macro, because the slow-corner
+clock-to-output of 5.25 to 5.45 ns leaves about 1.1 ns after derate and uncertainty.
+SRAM inputs have negative setup and 0.85 to 1.05 ns of hold at the slow corner, so every
+SRAM input is hold-critical and gets delay cells at the macro.
+
+Bin read latency
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 0
+     - ``jones`` address register, top
+   * - 1
+     - partition input register
+   * - 2
+     - SRAM address captured by the bank
+   * - 3
+     - SRAM output register, next to the macro
+   * - 4
+     - partition output register, after the bank select
+   * - 5
+     - ``jones`` input register, next to that partition's pins
+
+The latency is 5 cycles against the 6 allowed, and the same for all four instances by
+construction.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 7.3 ns (``func``), 40 ns (``shift``)
+     - core
+   * - ``reg_clk``
+     - 50 ns (``func``), 40 ns (``shift``)
+     - register port, asynchronous to ``clk``
+
+``clk`` enters at the centre of the south edge, and its trunk runs up the south channel
+to the centre of the cross. Four partition feed gates sit next to the root, one per
+partition, enabled by ``sweep_ctrl``. The I/O delays count from the neighbours' clock
+latency, which our insertion delay must match: the target is a mean of 4.8 ns at the
+slow corner and no sink above 5.1 ns. The padding sits in the shared trunk ahead of the
+branch to the feed gates, so the unshared paths after it stay near 1.5 ns and their OCV
+costs about 0.15 ns. The top's flops and SRAM clock pins are balanced to the partition
+flops' arrival. SRAM clock pins are ordinary sinks.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer on ``clk``;
+the partitions get the released reset. ``reg_rst_n`` clears only the request flag of
+the register port. The reset rules and minimum lengths are in the interface document.
+
+Timing budgets
+--------------
+
+- Input delay 3.3 ns on the west ports leaves 3.78 ns to the first flop; output delay
+  3.65 ns on the east ports leaves 3.43 ns from the last. Both count from the mean clock
+  arrival, and the port registers sit next to their pins.
+- West arm to centre and centre to east arm are about 1 mm each, so each crossing gets a
+  register at the centre and a whole cycle.
+- Register-port budgets are 20 ns on ``reg_clk``; scan ports get 10 ns in ``shift``.
+- Partition inputs enter a flop and outputs leave one, so each partition port gets the
+  larger part of the period outside the partition.
+- Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and 0.22 ns
+  uncertainty, must be within 5% of the period (WNS no worse than -0.37 ns) before the
+  flow goes past placement.
+
+Floorplan
+---------
+
+::
+
+   north
+   +-------------------+----+-------------------+
+   | u_chan0   (R0)    | 40 | u_chan1   (MY)    |
+   |             pins *| um |* pins             |
+   +-------------------+----+-------------------+
+   | adc_if kclk window| jones eigen | result   | east:
+   | west: adc_, kclk_ | feed gates  | regs     | res_, reg_
+   +-------------------+----+-------------------+
+   |             pins *|    |* pins             |
+   | u_chan2   (MX)    | 40 | u_chan3   (R180)  |
+   +-------------------+----+-------------------+
+                     south: clk, rst_n, scan
+
+Partition outline
+  First estimate: 16,000 cells at about 17 um2 give 272,000 um2. At 54% utilization of
+  the core less macros and halos this needs 504,000 um2. The three macros take
+  285,700 um2 and their 20 um halos on the logic-facing sides about 63,000 um2, so the
+  core is about 852,000 um2, or 1,000 x 860 um. The outline is sized again from the
+  first scan-inserted netlist.
+
+Partition arrangement (R0 copy, inner corner south-east)
+  Capture buffer at the north edge with pins down, bank 0 below it with pins down,
+  bank 1 at the south edge mirrored with pins up. The FFT logic sits between the banks,
+  the interpolator and packer between the capture buffer and bank 0, and a logic column
+  along the east edge joins both bands and the port corner. Pins sit on the inner-corner
+  edges, so all four copies present them at the centre of the die.
+
+Top outline
+  Two partition widths plus a 40 um channel, by two partition heights plus a 320 um arm:
+  about 2,040 x 2,040 um. The arm holds all top logic and both top SRAMs, data flowing
+  west to east. The vertical arms are plain 40 um channels; the south one carries the
+  clock trunk and the scan wires.
+
+Routing layers
+  Partitions route Metal1 to Metal5. The top routes up to TopMetal1 and carries power on
+  TopMetal2.
+
+Power
+-----
+
+The IR-drop limit of 3% per rail is shared, 1.5% in the partition and 1.5% at the top,
+since the drops add.
+
+- Partition grid: Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 supply
+  pins), TopMetal1 straps as the block's supply pins.
+- Top grid: Metal1 rails, Metal5 straps across its SRAMs, vertical TopMetal1 straps over
+  the arm and both channels, and horizontal TopMetal2 straps. Metal1, Metal5 and
+  TopMetal2 all run horizontally in SG13G2, so the TopMetal1 straps are what joins them.
+  Each partition's TopMetal1 pins are joined from TopMetal2 by a macro grid of
+  connections only.
+- Idle: between sweeps the partition feed gates are off and the top's unit gates close.
+  The trunk, the sequencer, the register port, the west port registers with strobe
+  detection and the tracker's phase register stay clocked, so the first pair of the next
+  sweep is taken. The unit gates open from the registered ``adc_sweep``, at least two
+  stages ahead of ``chan_feed``. The idle limit is 15% of full-load standard-cell power,
+  measured on the final netlist from the testbench's idle run.
+
+Scan
+----
+
+Full scan with sg13g2_sdfrbp_1. Each partition has 4 chains, the top 3 on ``clk`` and 1
+on ``reg_clk``, 20 in all, single-clock and ordered by placement. In ``test_mode`` the
+clock gates open through their test input and the reset synchronizers are bypassed. No
+chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The reference model comes first and generates the test vectors. The top-level
+testbench is written from this plan and the interface document and checks the RTL
+against the model's vectors. Its runs are listed in the verification notes of the
+README.
