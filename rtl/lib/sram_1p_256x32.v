@@ -1,0 +1,42 @@
+// Single-port 256x32 SRAM wrapper around the kit macro.
+`default_nettype none
+
+module sram_1p_256x32 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [7:0]  addr,
+    input  wire [31:0] wdata,
+    input  wire [31:0] wmask,
+    output wire [31:0] rdata
+);
+
+    wire read_enable;
+    wire write_enable;
+
+    assign read_enable  = enable & ~write;
+    assign write_enable = enable & write;
+
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  ({32{1'b0}}),
+        .A_BIST_BM   ({32{1'b0}})
+    );
+
+endmodule
+
+`default_nettype wire
