@@ -1,0 +1,115 @@
+// Unrolled CORDIC pipeline, one iteration per cycle, vectoring or rotation per entry.
+`default_nettype none
+
+module cordic (
+    input wire clk,
+    input wire rst_n,
+    input wire vectoring,                 // drive y to 0, else drive z to 0
+    input wire signed [19:0] x_in,        // x_in, y_in in [-2^17, 2^17)
+    input wire signed [19:0] y_in,
+    input wire signed [17:0] z_in,        // pi = 2^17
+    output wire signed [19:0] x_out,
+    output wire signed [19:0] y_out,
+    output wire signed [17:0] z_out
+);
+
+  localparam ITERATIONS = 14;
+
+  function [17:0] atan;
+    input integer index;
+    begin
+      case (index)
+        0: atan = 18'd32768;
+        1: atan = 18'd19344;
+        2: atan = 18'd10221;
+        3: atan = 18'd5188;
+        4: atan = 18'd2604;
+        5: atan = 18'd1303;
+        6: atan = 18'd652;
+        7: atan = 18'd326;
+        8: atan = 18'd163;
+        9: atan = 18'd81;
+        10: atan = 18'd41;
+        11: atan = 18'd20;
+        12: atan = 18'd10;
+        13: atan = 18'd5;
+        default: atan = 18'd0;
+      endcase
+    end
+  endfunction
+
+  // ENTRY
+  // A vector in the left half plane is turned by pi first so that the iterations converge.
+  wire flip = vectoring & x_in[19];
+  reg signed [19:0] entry_x;
+  reg signed [19:0] entry_y;
+  reg signed [17:0] entry_z;
+  reg entry_vectoring;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_x <= 20'sd0;
+      entry_y <= 20'sd0;
+      entry_z <= 18'sd0;
+      entry_vectoring <= 1'b0;
+    end else begin
+      entry_x <= flip ? -x_in : x_in;
+      entry_y <= flip ? -y_in : y_in;
+      entry_z <= flip ? z_in + 18'sh20000 : z_in;
+      entry_vectoring <= vectoring;
+    end
+  end
+
+  // ITERATIONS
+  wire signed [19:0] x_chain [0:ITERATIONS];
+  wire signed [19:0] y_chain [0:ITERATIONS];
+  wire signed [17:0] z_chain [0:ITERATIONS];
+  wire vectoring_chain [0:ITERATIONS];
+
+  assign x_chain[0] = entry_x;
+  assign y_chain[0] = entry_y;
+  assign z_chain[0] = entry_z;
+  assign vectoring_chain[0] = entry_vectoring;
+
+  genvar i;
+  generate
+    for (i = 0; i < ITERATIONS; i = i + 1) begin : iteration
+      wire signed [19:0] x = x_chain[i];
+      wire signed [19:0] y = y_chain[i];
+      wire signed [17:0] z = z_chain[i];
+      wire counterclockwise = vectoring_chain[i] ? y[19] : ~z[17];
+      wire signed [19:0] x_shifted = x >>> i;
+      wire signed [19:0] y_shifted = y >>> i;
+      reg signed [19:0] x_next;
+      reg signed [19:0] y_next;
+      reg signed [17:0] z_next;
+      reg vectoring_next;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          x_next <= 20'sd0;
+          y_next <= 20'sd0;
+          z_next <= 18'sd0;
+          vectoring_next <= 1'b0;
+        end else begin
+          x_next <= counterclockwise ? x - y_shifted : x + y_shifted;
+          y_next <= counterclockwise ? y + x_shifted : y - x_shifted;
+          z_next <= counterclockwise ? z - atan(i) : z + atan(i);
+          vectoring_next <= vectoring_chain[i];
+        end
+      end
+
+      assign x_chain[i+1] = x_next;
+      assign y_chain[i+1] = y_next;
+      assign z_chain[i+1] = z_next;
+      assign vectoring_chain[i+1] = vectoring_next;
+    end
+  endgenerate
+
+  assign x_out = x_chain[ITERATIONS];
+  assign y_out = y_chain[ITERATIONS];
+  assign z_out = z_chain[ITERATIONS];
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,662 @@
+// Jones stage: bin reads, rotation of the state-1 spectra, trace and determinant of M(n) adj(M(n-1)).
+`default_nettype none
+
+module jones (
+    input wire clk,
+    input wire rst_n,
+    input wire start,                     // pulse: begin a pass over bins 0..511
+    input wire [9:0] delta,               // d of this sweep
+    output wire busy,
+    output reg bin_rd,
+    output reg [8:0] bin_addr,
+    input wire [31:0] bin_data0,
+    input wire [31:0] bin_data1,
+    input wire [31:0] bin_data2,
+    input wire [31:0] bin_data3,
+    output reg seg_valid,
+    output reg [8:0] seg_index,
+    output reg [69:0] seg_t,              // {T_re[34:0], T_im[34:0]}
+    output reg [73:0] seg_dm,             // {Dm_re[36:0], Dm_im[36:0]}
+    output reg [5:0] seg_ed
+);
+
+  // Bin n is addressed in cycle 8n of the pass. Every later step of that bin runs at a
+  // fixed cycle counted from there, so each multiplier serves one step in every frame of
+  // eight cycles. Cycle numbers in the labels below count from the bin's address cycle.
+
+  localparam [12:0] LAST_ADDRESS = 13'd4087;          // end of cycle 8 * 510 + 7
+  localparam [12:0] LAST_SEGMENT = 13'd4125;          // end of cycle 8 * 511 + 37
+
+  // SPECTRUM INPUT REGISTERS, CYCLE 5
+  reg [31:0] spectrum0;
+  reg [31:0] spectrum1;
+  reg [31:0] spectrum2;
+  reg [31:0] spectrum3;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum0 <= 32'd0;
+      spectrum1 <= 32'd0;
+      spectrum2 <= 32'd0;
+      spectrum3 <= 32'd0;
+    end else begin
+      spectrum0 <= bin_data0;
+      spectrum1 <= bin_data1;
+      spectrum2 <= bin_data2;
+      spectrum3 <= bin_data3;
+    end
+  end
+
+  // PASS CONTROL
+  reg running;
+  reg [12:0] count;
+  reg [9:0] step;
+  reg [9:0] angle;                                    // d * n mod 1024 of the addressed bin
+
+  wire [2:0] phase = count[2:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      count <= 13'd0;
+      step <= 10'd0;
+      angle <= 10'd0;
+      bin_rd <= 1'b0;
+      bin_addr <= 9'd0;
+    end else if (start && !busy) begin
+      running <= 1'b1;
+      count <= 13'd0;
+      step <= delta;
+      angle <= 10'd0;
+      bin_rd <= 1'b1;
+      bin_addr <= 9'd0;
+    end else if (running) begin
+      count <= count + 13'd1;
+      if (count == LAST_SEGMENT)
+        running <= 1'b0;
+      bin_rd <= (phase == 3'd7) && (count <= LAST_ADDRESS);
+      if (phase == 3'd7) begin
+        bin_addr <= bin_addr + 9'd1;
+        angle <= angle + step;
+      end
+    end else begin
+      bin_rd <= 1'b0;
+    end
+  end
+
+  assign busy = running | seg_valid;
+
+  // TWIDDLE, CYCLES 3 TO 5
+  // W(t) takes two quarter-table reads, the real part in cycle 3 and the imaginary part in cycle 4.
+  reg [8:0] table_index;
+  reg negate_next;
+  wire [9:0] angle_to_256 = 10'd256 - angle;
+  wire [9:0] angle_to_512 = 10'd512 - angle;
+  wire [9:0] angle_to_768 = 10'd768 - angle;
+  wire [9:0] angle_to_1024 = 10'd0 - angle;
+  wire [9:0] angle_from_256 = angle - 10'd256;
+  wire [9:0] angle_from_512 = angle - 10'd512;
+  wire [9:0] angle_from_768 = angle - 10'd768;
+  reg negate_value;
+  wire [15:0] table_value;
+
+  always @(*) begin
+    if (phase == 3'd3) begin
+      if (angle <= 10'd256) begin
+        table_index = angle[8:0];
+        negate_next = 1'b0;
+      end else if (angle <= 10'd512) begin
+        table_index = angle_to_512[8:0];
+        negate_next = 1'b1;
+      end else if (angle <= 10'd768) begin
+        table_index = angle_from_512[8:0];
+        negate_next = 1'b1;
+      end else begin
+        table_index = angle_to_1024[8:0];
+        negate_next = 1'b0;
+      end
+    end else begin
+      if (angle <= 10'd256) begin
+        table_index = angle_to_256[8:0];
+        negate_next = 1'b1;
+      end else if (angle <= 10'd512) begin
+        table_index = angle_from_256[8:0];
+        negate_next = 1'b1;
+      end else if (angle <= 10'd768) begin
+        table_index = angle_to_768[8:0];
+        negate_next = 1'b0;
+      end else begin
+        table_index = angle_from_768[8:0];
+        negate_next = 1'b0;
+      end
+    end
+  end
+
+  twiddle_rom u_twiddle (
+      .clk(clk),
+      .index(table_index),
+      .value(table_value)
+  );
+
+  reg signed [15:0] twiddle_re;
+  reg signed [15:0] twiddle_im;
+  wire signed [15:0] twiddle_signed = negate_value ? -$signed(table_value) : $signed(table_value);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      negate_value <= 1'b0;
+      twiddle_re <= 16'sd0;
+      twiddle_im <= 16'sd0;
+    end else begin
+      negate_value <= negate_next;
+      if (phase == 3'd4)
+        twiddle_re <= twiddle_signed;
+      if (phase == 3'd5)
+        twiddle_im <= twiddle_signed;
+    end
+  end
+
+  // ROTATION OF X2 AND X3, OPERANDS IN CYCLES 5 TO 12, PRODUCTS IN CYCLES 8 TO 15
+  wire signed [15:0] x2_re = spectrum2[31:16];
+  wire signed [15:0] x2_im = spectrum2[15:0];
+  wire signed [15:0] x3_re = spectrum3[31:16];
+  wire signed [15:0] x3_im = spectrum3[15:0];
+
+  reg signed [15:0] rotate_a;
+  reg signed [15:0] rotate_b;
+  wire signed [31:0] rotate_product;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_a <= 16'sd0;
+      rotate_b <= 16'sd0;
+    end else begin
+      case (phase)
+        3'd5: begin
+          rotate_a <= x2_re;
+          rotate_b <= twiddle_re;
+        end
+        3'd6: begin
+          rotate_a <= x2_im;
+          rotate_b <= twiddle_im;
+        end
+        3'd7: begin
+          rotate_a <= x2_re;
+          rotate_b <= twiddle_im;
+        end
+        3'd0: begin
+          rotate_a <= x2_im;
+          rotate_b <= twiddle_re;
+        end
+        3'd1: begin
+          rotate_a <= x3_re;
+          rotate_b <= twiddle_re;
+        end
+        3'd2: begin
+          rotate_a <= x3_im;
+          rotate_b <= twiddle_im;
+        end
+        3'd3: begin
+          rotate_a <= x3_re;
+          rotate_b <= twiddle_im;
+        end
+        default: begin
+          rotate_a <= x3_im;
+          rotate_b <= twiddle_re;
+        end
+      endcase
+    end
+  end
+
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_rotate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .a(rotate_a),
+      .b(rotate_b),
+      .product(rotate_product)
+  );
+
+  // The first product of each pair starts the sum with the rounding constant.
+  reg signed [33:0] rotate_sum;
+  wire rotate_subtract = ~phase[1];
+  wire signed [33:0] rotate_addend = {{2{rotate_product[31]}}, rotate_product} ^ {34{rotate_subtract}};
+  wire signed [33:0] rotate_total = rotate_sum + rotate_addend + {33'd0, rotate_subtract};
+  wire signed [18:0] rotate_scaled = rotate_total[33:15];
+  wire signed [15:0] rotate_rounded = (rotate_scaled > 19'sd32767) ? 16'sd32767
+                                    : (rotate_scaled < -19'sd32768) ? -16'sd32768
+                                    : rotate_scaled[15:0];
+
+  reg signed [15:0] m12_re;
+  reg signed [15:0] m12_im;
+  reg signed [15:0] m22_re;
+  reg signed [15:0] m22_im;
+  reg [31:0] m11_copy;
+  reg [31:0] m21_copy;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_sum <= 34'sd0;
+      m12_re <= 16'sd0;
+      m12_im <= 16'sd0;
+      m22_re <= 16'sd0;
+      m22_im <= 16'sd0;
+      m11_copy <= 32'd0;
+      m21_copy <= 32'd0;
+    end else begin
+      if (!phase[0])
+        rotate_sum <= rotate_product + 34'sd16384;
+      if (phase == 3'd1)
+        m12_re <= rotate_rounded;
+      if (phase == 3'd3)
+        m12_im <= rotate_rounded;
+      if (phase == 3'd5)
+        m22_re <= rotate_rounded;
+      if (phase == 3'd7)
+        m22_im <= rotate_rounded;
+      if (phase == 3'd4) begin
+        m11_copy <= spectrum0;
+        m21_copy <= spectrum1;
+      end
+    end
+  end
+
+  // MATRICES M(n) AND B = M(n-1), CYCLE 16
+  // B starts as the identity, so bin 0 gets T = m11 + m22 from the same products.
+  reg signed [15:0] a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im;
+  reg signed [15:0] b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im} <= 128'd0;
+      {b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im} <= 128'd0;
+    end else if (start && !busy) begin
+      {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im} <=
+          {16'sd1, 16'sd0, 16'sd0, 16'sd0, 16'sd0, 16'sd0, 16'sd1, 16'sd0};
+    end else if (running && (phase == 3'd0) && (count >= 13'd16)) begin
+      a11_re <= m11_copy[31:16];
+      a11_im <= m11_copy[15:0];
+      a21_re <= m21_copy[31:16];
+      a21_im <= m21_copy[15:0];
+      a12_re <= m12_re;
+      a12_im <= m12_im;
+      a22_re <= m22_re;
+      a22_im <= m22_im;
+      {b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im} <=
+          {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im};
+    end
+  end
+
+  // DETERMINANT AND TRACE, OPERANDS IN CYCLES 17 TO 24, PRODUCTS IN CYCLES 20 TO 27
+  reg signed [15:0] det_a;
+  reg signed [15:0] det_b;
+  reg signed [15:0] trace_re_a;
+  reg signed [15:0] trace_re_b;
+  reg signed [15:0] trace_im_a;
+  reg signed [15:0] trace_im_b;
+  wire signed [31:0] det_product;
+  wire signed [31:0] trace_re_product;
+  wire signed [31:0] trace_im_product;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_a <= 16'sd0;
+      det_b <= 16'sd0;
+      trace_re_a <= 16'sd0;
+      trace_re_b <= 16'sd0;
+      trace_im_a <= 16'sd0;
+      trace_im_b <= 16'sd0;
+    end else begin
+      case (phase)
+        3'd1: begin
+          det_a <= a11_re;
+          det_b <= a22_re;
+          trace_re_a <= a11_re;
+          trace_re_b <= b22_re;
+          trace_im_a <= a11_re;
+          trace_im_b <= b22_im;
+        end
+        3'd2: begin
+          det_a <= a11_im;
+          det_b <= a22_im;
+          trace_re_a <= a11_im;
+          trace_re_b <= b22_im;
+          trace_im_a <= a11_im;
+          trace_im_b <= b22_re;
+        end
+        3'd3: begin
+          det_a <= a12_re;
+          det_b <= a21_re;
+          trace_re_a <= a12_re;
+          trace_re_b <= b21_re;
+          trace_im_a <= a12_re;
+          trace_im_b <= b21_im;
+        end
+        3'd4: begin
+          det_a <= a12_im;
+          det_b <= a21_im;
+          trace_re_a <= a12_im;
+          trace_re_b <= b21_im;
+          trace_im_a <= a12_im;
+          trace_im_b <= b21_re;
+        end
+        3'd5: begin
+          det_a <= a11_re;
+          det_b <= a22_im;
+          trace_re_a <= a21_re;
+          trace_re_b <= b12_re;
+          trace_im_a <= a21_re;
+          trace_im_b <= b12_im;
+        end
+        3'd6: begin
+          det_a <= a11_im;
+          det_b <= a22_re;
+          trace_re_a <= a21_im;
+          trace_re_b <= b12_im;
+          trace_im_a <= a21_im;
+          trace_im_b <= b12_re;
+        end
+        3'd7: begin
+          det_a <= a12_re;
+          det_b <= a21_im;
+          trace_re_a <= a22_re;
+          trace_re_b <= b11_re;
+          trace_im_a <= a22_re;
+          trace_im_b <= b11_im;
+        end
+        default: begin
+          det_a <= a12_im;
+          det_b <= a21_re;
+          trace_re_a <= a22_im;
+          trace_re_b <= b11_im;
+          trace_im_a <= a22_im;
+          trace_im_b <= b11_re;
+        end
+      endcase
+    end
+  end
+
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_det (
+      .clk(clk), .rst_n(rst_n), .a(det_a), .b(det_b), .product(det_product));
+
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_trace_re (
+      .clk(clk), .rst_n(rst_n), .a(trace_re_a), .b(trace_re_b), .product(trace_re_product));
+
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_trace_im (
+      .clk(clk), .rst_n(rst_n), .a(trace_im_a), .b(trace_im_b), .product(trace_im_product));
+
+  // Product of operand phase p arrives in phase p + 3; signs by that arrival phase.
+  // The controls are decoded one cycle early and registered, away from the adders.
+  wire [2:0] phase_next = phase + 3'd1;
+  reg det_subtract_next;
+  reg trace_re_subtract_next;
+  reg trace_im_subtract_next;
+
+  always @(*) begin
+    case (phase_next)
+      3'd4: begin
+        det_subtract_next = 1'b0;
+        trace_re_subtract_next = 1'b0;
+        trace_im_subtract_next = 1'b0;
+      end
+      3'd5: begin
+        det_subtract_next = 1'b1;
+        trace_re_subtract_next = 1'b1;
+        trace_im_subtract_next = 1'b0;
+      end
+      3'd6: begin
+        det_subtract_next = 1'b1;
+        trace_re_subtract_next = 1'b1;
+        trace_im_subtract_next = 1'b1;
+      end
+      3'd7: begin
+        det_subtract_next = 1'b0;
+        trace_re_subtract_next = 1'b0;
+        trace_im_subtract_next = 1'b1;
+      end
+      3'd0: begin
+        det_subtract_next = 1'b0;
+        trace_re_subtract_next = 1'b1;
+        trace_im_subtract_next = 1'b1;
+      end
+      3'd1: begin
+        det_subtract_next = 1'b0;
+        trace_re_subtract_next = 1'b0;
+        trace_im_subtract_next = 1'b1;
+      end
+      3'd2: begin
+        det_subtract_next = 1'b1;
+        trace_re_subtract_next = 1'b0;
+        trace_im_subtract_next = 1'b0;
+      end
+      default: begin
+        det_subtract_next = 1'b1;
+        trace_re_subtract_next = 1'b1;
+        trace_im_subtract_next = 1'b0;
+      end
+    endcase
+  end
+
+  reg det_subtract;
+  reg trace_re_subtract;
+  reg trace_im_subtract;
+  reg det_restart;
+  reg trace_restart;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_subtract <= 1'b0;
+      trace_re_subtract <= 1'b0;
+      trace_im_subtract <= 1'b0;
+      det_restart <= 1'b0;
+      trace_restart <= 1'b0;
+    end else begin
+      det_subtract <= det_subtract_next;
+      trace_re_subtract <= trace_re_subtract_next;
+      trace_im_subtract <= trace_im_subtract_next;
+      det_restart <= (phase_next == 3'd4) || (phase_next == 3'd0);
+      trace_restart <= phase_next == 3'd4;
+    end
+  end
+
+  // Subtraction adds the one's complement with a carry in, so each sum is one adder.
+  reg signed [33:0] det_sum;
+  reg signed [34:0] trace_re_sum;
+  reg signed [34:0] trace_im_sum;
+  wire signed [33:0] det_base = det_restart ? 34'sd0 : det_sum;
+  wire signed [34:0] trace_re_base = trace_restart ? 35'sd0 : trace_re_sum;
+  wire signed [34:0] trace_im_base = trace_restart ? 35'sd0 : trace_im_sum;
+  wire signed [33:0] det_addend = {{2{det_product[31]}}, det_product} ^ {34{det_subtract}};
+  wire signed [34:0] trace_re_addend = {{3{trace_re_product[31]}}, trace_re_product} ^ {35{trace_re_subtract}};
+  wire signed [34:0] trace_im_addend = {{3{trace_im_product[31]}}, trace_im_product} ^ {35{trace_im_subtract}};
+  wire signed [33:0] det_next = det_base + det_addend + {33'd0, det_subtract};
+  wire signed [34:0] trace_re_next = trace_re_base + trace_re_addend + {34'd0, trace_re_subtract};
+  wire signed [34:0] trace_im_next = trace_im_base + trace_im_addend + {34'd0, trace_im_subtract};
+
+  reg signed [33:0] det_re;
+  reg signed [33:0] det_im;
+  reg signed [34:0] trace_re;
+  reg signed [34:0] trace_im;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_sum <= 34'sd0;
+      trace_re_sum <= 35'sd0;
+      trace_im_sum <= 35'sd0;
+      det_re <= 34'sd0;
+      det_im <= 34'sd0;
+      trace_re <= 35'sd0;
+      trace_im <= 35'sd0;
+    end else begin
+      det_sum <= det_next;
+      trace_re_sum <= trace_re_next;
+      trace_im_sum <= trace_im_next;
+      if (phase == 3'd7)
+        det_re <= det_next;
+      if (phase == 3'd3) begin
+        det_im <= det_next;
+        trace_re <= trace_re_next;
+        trace_im <= trace_im_next;
+      end
+    end
+  end
+
+  // BLOCK-FLOATING DETERMINANT, CYCLES 28 AND 29
+  // L(det): the folded parts get a one appended, so the leading one of that word sits at bit L.
+  reg [34:0] det_folded;
+  reg [34:0] det_leading;
+  reg [5:0] det_bits;
+  integer b;
+  integer k;
+
+  always @(*) begin
+    det_folded = {(det_re[33] ? ~det_re : det_re) | (det_im[33] ? ~det_im : det_im), 1'b1};
+    for (b = 0; b < 35; b = b + 1)
+      det_leading[b] = det_folded[b] & ~(|(det_folded >> (b + 1)));
+    det_bits = 6'd0;
+    for (k = 0; k < 6; k = k + 1)
+      for (b = 0; b < 35; b = b + 1)
+        if ((b >> k) & 1)
+          det_bits[k] = det_bits[k] | det_leading[b];
+  end
+
+  wire [5:0] det_excess = det_bits - 6'd17;
+  reg [4:0] exponent;
+  reg [4:0] exponent_previous;
+  wire signed [33:0] det_re_shifted = det_re >>> exponent;
+  wire signed [33:0] det_im_shifted = det_im >>> exponent;
+  reg signed [17:0] dm_re;
+  reg signed [17:0] dm_im;
+  reg signed [17:0] dm_previous_re;
+  reg signed [17:0] dm_previous_im;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent <= 5'd0;
+      dm_re <= 18'sd0;
+      dm_im <= 18'sd0;
+    end else begin
+      if (phase == 3'd4)
+        exponent <= (det_bits > 6'd17) ? det_excess[4:0] : 5'd0;
+      if (phase == 3'd5) begin
+        dm_re <= det_re_shifted[17:0];
+        dm_im <= det_im_shifted[17:0];
+      end
+    end
+  end
+
+  // DETERMINANT PRODUCT, OPERANDS IN CYCLES 30 TO 33, PRODUCTS IN CYCLES 33 TO 36, SUMS IN CYCLES 35 AND 37
+  reg signed [17:0] dm_a;
+  reg signed [17:0] dm_b;
+  wire signed [35:0] dm_product;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_a <= 18'sd0;
+      dm_b <= 18'sd0;
+    end else begin
+      case (phase)
+        3'd6: begin
+          dm_a <= dm_re;
+          dm_b <= dm_previous_re;
+        end
+        3'd7: begin
+          dm_a <= dm_im;
+          dm_b <= dm_previous_im;
+        end
+        3'd0: begin
+          dm_a <= dm_re;
+          dm_b <= dm_previous_im;
+        end
+        default: begin
+          dm_a <= dm_im;
+          dm_b <= dm_previous_re;
+        end
+      endcase
+    end
+  end
+
+  pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_dm (
+      .clk(clk), .rst_n(rst_n), .a(dm_a), .b(dm_b), .product(dm_product));
+
+  // Each 37-bit sum takes two cycles, low half first, to keep the carry chain short.
+  reg signed [35:0] dm_first;
+  wire dm_subtract = phase == 3'd2;
+  wire [35:0] dm_addend = dm_product ^ {36{dm_subtract}};
+  wire [19:0] dm_low_sum = {1'b0, dm_first[18:0]} + {1'b0, dm_addend[18:0]} + {19'd0, dm_subtract};
+  reg [18:0] dm_low;
+  reg dm_carry;
+  reg signed [17:0] dm_high_first;
+  reg signed [17:0] dm_high_addend;
+  wire signed [17:0] dm_high_sum = dm_high_first + dm_high_addend + {17'd0, dm_carry};
+  reg signed [36:0] dm_product_re;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_first <= 36'sd0;
+      dm_low <= 19'd0;
+      dm_carry <= 1'b0;
+      dm_high_first <= 18'sd0;
+      dm_high_addend <= 18'sd0;
+      dm_product_re <= 37'sd0;
+    end else begin
+      if (phase == 3'd1 || phase == 3'd3)
+        dm_first <= dm_product;
+      if (phase == 3'd2 || phase == 3'd4) begin
+        dm_low <= dm_low_sum[18:0];
+        dm_carry <= dm_low_sum[19];
+        dm_high_first <= {dm_first[35], dm_first[35:19]};
+        dm_high_addend <= {dm_addend[35], dm_addend[35:19]};
+      end
+      if (phase == 3'd3)
+        dm_product_re <= {dm_high_sum, dm_low};
+    end
+  end
+
+  wire segment_done = running && (phase == 3'd4) && (count >= 13'd36);
+  wire segment_out = running && (phase == 3'd5) && (count >= 13'd37);
+
+  // The previous determinant starts as 1 with exponent 0, so bin 0 gets Dm = dm(0).
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_previous_re <= 18'sd0;
+      dm_previous_im <= 18'sd0;
+      exponent_previous <= 5'd0;
+    end else begin
+      if (start && !busy) begin
+        dm_previous_re <= 18'sd1;
+        dm_previous_im <= 18'sd0;
+        exponent_previous <= 5'd0;
+      end else if (segment_done) begin
+        dm_previous_re <= dm_re;
+        dm_previous_im <= dm_im;
+        exponent_previous <= exponent;
+      end
+    end
+  end
+
+  // SEGMENT OUTPUT, CYCLE 38
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_valid <= 1'b0;
+      seg_index <= 9'd0;
+      seg_t <= 70'd0;
+      seg_dm <= 74'd0;
+      seg_ed <= 6'd0;
+    end else begin
+      seg_valid <= segment_out;
+      if (start && !busy)
+        seg_index <= 9'd511;
+      else if (segment_out)
+        seg_index <= seg_index + 9'd1;
+      if (phase == 3'd3)
+        seg_t <= {trace_re, trace_im};
+      if (phase == 3'd4)
+        seg_ed <= {1'b0, exponent} + {1'b0, exponent_previous};
+      if (phase == 3'd5)
+        seg_dm <= {dm_product_re, dm_high_sum, dm_low};
+    end
+  end
+
+endmodule
+
+`default_nettype wire
