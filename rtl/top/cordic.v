@@ -1,19 +1,20 @@
-// Unrolled CORDIC pipeline, one iteration per cycle, vectoring or rotation per entry.
+// CORDIC of fourteen iterations on seven pipeline stages, each entry passing the stages twice.
 `default_nettype none
 
 module cordic (
     input wire clk,
     input wire rst_n,
+    input wire enter,                     // take x_in, y_in, z_in this cycle
     input wire vectoring,                 // drive y to 0, else drive z to 0
     input wire signed [19:0] x_in,        // x_in, y_in in [-2^17, 2^17)
     input wire signed [19:0] y_in,
     input wire signed [17:0] z_in,        // pi = 2^17
-    output wire signed [19:0] x_out,
+    output wire signed [19:0] x_out,      // fifteen cycles after enter
     output wire signed [19:0] y_out,
     output wire signed [17:0] z_out
 );
 
-  localparam ITERATIONS = 14;
+  localparam STAGES = 7;
 
   function [17:0] atan;
     input integer index;
@@ -60,30 +61,52 @@ module cordic (
     end
   end
 
-  // ITERATIONS
-  wire signed [19:0] x_chain [0:ITERATIONS];
-  wire signed [19:0] y_chain [0:ITERATIONS];
-  wire signed [17:0] z_chain [0:ITERATIONS];
-  wire vectoring_chain [0:ITERATIONS];
+  // STAGES
+  // An entry leaves the last stage after iteration 6 and goes round once more for
+  // iterations 7 to 13. Its second pass takes stage 0 seven cycles after the first, so
+  // two entries must never be seven cycles apart.
+  wire signed [19:0] x_chain [0:STAGES];
+  wire signed [19:0] y_chain [0:STAGES];
+  wire signed [17:0] z_chain [0:STAGES];
+  wire vectoring_chain [0:STAGES];
+  wire second_chain [0:STAGES];
+  wire live_chain [0:STAGES];
 
-  assign x_chain[0] = entry_x;
-  assign y_chain[0] = entry_y;
-  assign z_chain[0] = entry_z;
-  assign vectoring_chain[0] = entry_vectoring;
+  reg entry_live;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      entry_live <= 1'b0;
+    else
+      entry_live <= enter;
+  end
+
+  wire loop_back = live_chain[STAGES] & ~second_chain[STAGES];
+
+  assign x_chain[0] = loop_back ? x_chain[STAGES] : entry_x;
+  assign y_chain[0] = loop_back ? y_chain[STAGES] : entry_y;
+  assign z_chain[0] = loop_back ? z_chain[STAGES] : entry_z;
+  assign vectoring_chain[0] = loop_back ? vectoring_chain[STAGES] : entry_vectoring;
+  assign second_chain[0] = loop_back;
+  assign live_chain[0] = loop_back | entry_live;
 
   genvar i;
   generate
-    for (i = 0; i < ITERATIONS; i = i + 1) begin : iteration
+    for (i = 0; i < STAGES; i = i + 1) begin : stage
       wire signed [19:0] x = x_chain[i];
       wire signed [19:0] y = y_chain[i];
       wire signed [17:0] z = z_chain[i];
+      wire second = second_chain[i];
       wire counterclockwise = vectoring_chain[i] ? y[19] : ~z[17];
-      wire signed [19:0] x_shifted = x >>> i;
-      wire signed [19:0] y_shifted = y >>> i;
+      wire signed [19:0] x_shifted = second ? x >>> (i + STAGES) : x >>> i;
+      wire signed [19:0] y_shifted = second ? y >>> (i + STAGES) : y >>> i;
+      wire [17:0] angle = second ? atan(i + STAGES) : atan(i);
       reg signed [19:0] x_next;
       reg signed [19:0] y_next;
       reg signed [17:0] z_next;
       reg vectoring_next;
+      reg second_next;
+      reg live_next;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,11 +114,15 @@ module cordic (
           y_next <= 20'sd0;
           z_next <= 18'sd0;
           vectoring_next <= 1'b0;
+          second_next <= 1'b0;
+          live_next <= 1'b0;
         end else begin
           x_next <= counterclockwise ? x - y_shifted : x + y_shifted;
           y_next <= counterclockwise ? y + x_shifted : y - x_shifted;
-          z_next <= counterclockwise ? z - atan(i) : z + atan(i);
+          z_next <= counterclockwise ? z - angle : z + angle;
           vectoring_next <= vectoring_chain[i];
+          second_next <= second;
+          live_next <= live_chain[i];
         end
       end
 
@@ -103,12 +130,14 @@ module cordic (
       assign y_chain[i+1] = y_next;
       assign z_chain[i+1] = z_next;
       assign vectoring_chain[i+1] = vectoring_next;
+      assign second_chain[i+1] = second_next;
+      assign live_chain[i+1] = live_next;
     end
   endgenerate
 
-  assign x_out = x_chain[ITERATIONS];
-  assign y_out = y_chain[ITERATIONS];
-  assign z_out = z_chain[ITERATIONS];
+  assign x_out = x_chain[STAGES];
+  assign y_out = y_chain[STAGES];
+  assign z_out = z_chain[STAGES];
 
 endmodule
 

@@ -194,11 +194,13 @@ module eigen (
     end
   end
 
-  // DISCRIMINANT, CYCLES 4 TO 8
-  // One multiplier forms (T_re + T_im)(T_re - T_im) and then T_re T_im.
+  // DISCRIMINANT, CYCLES 4 TO 10
+  // One multiplier forms (T_re + T_im)(T_re - T_im) and then T_re T_im, each in two
+  // halves of the second factor, low ten bits in cycles 5 and 7, the rest in 6 and 8.
   reg signed [20:0] square_a;
   reg signed [20:0] square_b;
-  wire signed [41:0] square_product;
+  wire signed [10:0] square_half = phase[0] ? {1'b0, square_b[9:0]} : square_b[20:10];
+  wire signed [31:0] square_product;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,20 +209,22 @@ module eigen (
     end else if (phase == 3'd4) begin
       square_a <= t_re + t_im;
       square_b <= t_re - t_im;
-    end else if (phase == 3'd5) begin
+    end else if (phase == 3'd6) begin
       square_a <= t_re;
       square_b <= t_im;
     end
   end
 
-  pipelined_multiplier #(.A_WIDTH(21), .B_WIDTH(21), .SPLIT_A(1)) u_square (
+  pipelined_multiplier #(.A_WIDTH(11), .B_WIDTH(21)) u_square (
       .clk(clk),
       .rst_n(rst_n),
-      .a(square_a),
-      .b(square_b),
+      .a(square_half),
+      .b(square_a),
       .product(square_product)
   );
 
+  wire signed [41:0] square_low = square_product;
+  wire signed [41:0] square_high = {square_product, 10'd0};
   reg signed [41:0] delta_re;
   reg signed [41:0] delta_im;
 
@@ -230,9 +234,13 @@ module eigen (
       delta_im <= 42'sd0;
     end else begin
       if (phase == 3'd7)
-        delta_re <= square_product - (d_re <<< 2);
+        delta_re <= square_low - (d_re <<< 2);
       if (phase == 3'd0)
-        delta_im <= (square_product <<< 1) - (d_im <<< 2);
+        delta_re <= delta_re + square_high;
+      if (phase == 3'd1)
+        delta_im <= (square_low <<< 1) - (d_im <<< 2);
+      if (phase == 3'd2)
+        delta_im <= delta_im + (square_high <<< 1);
     end
   end
 
@@ -244,7 +252,7 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       delta_shift <= 4'd0;
-    else if (phase == 3'd1)
+    else if (phase == 3'd3)
       delta_shift <= (delta_bits > 6'd16) ? delta_excess[4:1] : 4'd0;
   end
 
@@ -257,7 +265,7 @@ module eigen (
     if (!rst_n) begin
       delta_n_re <= 18'sd0;
       delta_n_im <= 18'sd0;
-    end else if (phase == 3'd2) begin
+    end else if (phase == 3'd4) begin
       delta_n_re <= delta_re_shifted[17:0];
       delta_n_im <= delta_im_shifted[17:0];
     end
@@ -290,7 +298,7 @@ module eigen (
     end
   end
 
-  // SPECIAL CASES, CYCLE 8
+  // SPECIAL CASES, CYCLE 9
   wire t_zero = (t_re == 20'sd0) && (t_im == 20'sd0);
   wire d_zero = (d_re == 39'sd0) && (d_im == 39'sd0);
   wire real_case = (t_im == 20'sd0) && (d_im == 39'sd0);
@@ -299,10 +307,12 @@ module eigen (
   wire [4:0] flags_late;
 
   frame_delay #(.WIDTH(5), .STAGES(8)) u_flags_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd0), .d(flags), .q(flags_late));
+      .clk(clk), .rst_n(rst_n), .load(phase == 3'd1), .d(flags), .q(flags_late));
 
   // CORDIC
-  // Entries: phase 0 D', phase 3 Delta, phase 4 rotation of T', phase 1 the larger root.
+  // Entries: phase 4 D', phase 6 Delta, phase 0 rotation of T', phase 2 the larger root.
+  // The CORDIC takes entries on even phases only, because each entry passes its stages twice.
+  wire cordic_enter = ~phase[0];
   reg cordic_vectoring;
   reg signed [19:0] cordic_x;
   reg signed [19:0] cordic_y;
@@ -323,17 +333,17 @@ module eigen (
       .clk(clk), .rst_n(rst_n), .load(phase == 3'd2), .d(t_quarter), .q(t_quarter_late));
 
   always @(*) begin
-    if (phase_select[0]) begin
+    if (phase_select[4]) begin
       cordic_vectoring = 1'b1;
       cordic_x = {{2{d_n_re[17]}}, d_n_re};
       cordic_y = {{2{d_n_im[17]}}, d_n_im};
       cordic_z = 18'sd0;
-    end else if (phase_select[3]) begin
+    end else if (phase_select[6]) begin
       cordic_vectoring = 1'b1;
       cordic_x = {{2{delta_n_re[17]}}, delta_n_re};
       cordic_y = {{2{delta_n_im[17]}}, delta_n_im};
       cordic_z = 18'sd0;
-    end else if (phase_select[4]) begin
+    end else if (phase_select[0]) begin
       cordic_vectoring = 1'b0;
       cordic_x = {{2{t_quarter_late[35]}}, t_quarter_late[35:18]};
       cordic_y = {{2{t_quarter_late[17]}}, t_quarter_late[17:0]};
@@ -349,6 +359,7 @@ module eigen (
   cordic u_cordic (
       .clk(clk),
       .rst_n(rst_n),
+      .enter(cordic_enter),
       .vectoring(cordic_vectoring),
       .x_in(cordic_x),
       .y_in(cordic_y),
@@ -358,7 +369,7 @@ module eigen (
       .z_out(cordic_z_out)
   );
 
-  // The log unit and the square root take every CORDIC output and are read at the right cycles.
+  // The log unit takes every CORDIC output and is read at the right cycles.
   wire [16:0] log_result;
   wire [17:0] root;
 
@@ -372,11 +383,12 @@ module eigen (
   isqrt u_isqrt (
       .clk(clk),
       .rst_n(rst_n),
+      .start(phase_select[5]),
       .value(cordic_x_out[19:0]),
       .root(root)
   );
 
-  // ANGLE AND LOG OF D', CYCLES 23 TO 27
+  // ANGLE AND LOG OF D', CYCLES 27 TO 31
   reg signed [17:0] d_angle;
   reg [16:0] d_log;
   wire signed [17:0] d_angle_late;
@@ -387,31 +399,31 @@ module eigen (
       d_angle <= 18'sd0;
       d_log <= 17'd0;
     end else begin
-      if (phase == 3'd7)
-        d_angle <= cordic_z_out;
       if (phase == 3'd3)
+        d_angle <= cordic_z_out;
+      if (phase == 3'd7)
         d_log <= log_result;
     end
   end
 
-  frame_delay #(.WIDTH(18), .STAGES(5)) u_d_angle_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd7), .d(d_angle), .q(d_angle_late));
+  frame_delay #(.WIDTH(18), .STAGES(4)) u_d_angle_delay (
+      .clk(clk), .rst_n(rst_n), .load(phase == 3'd3), .d(d_angle), .q(d_angle_late));
 
-  frame_delay #(.WIDTH(17), .STAGES(5)) u_d_log_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd3), .d(d_log), .q(d_log_late));
+  frame_delay #(.WIDTH(17), .STAGES(4)) u_d_log_delay (
+      .clk(clk), .rst_n(rst_n), .load(phase == 3'd7), .d(d_log), .q(d_log_late));
 
-  // ANGLE OF DELTA, CYCLE 26
+  // ANGLE OF DELTA, CYCLE 29
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       theta_half <= 18'sd0;
-    else if (phase == 3'd2)
+    else if (phase == 3'd5)
       theta_half <= cordic_z_out >>> 1;
   end
 
   frame_delay #(.WIDTH(18), .STAGES(2)) u_theta_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd2), .d(theta_half), .q(theta_half_late));
+      .clk(clk), .rst_n(rst_n), .load(phase == 3'd5), .d(theta_half), .q(theta_half_late));
 
-  // TURNED T', CYCLE 43
+  // TURNED T', CYCLE 47
   reg signed [19:0] turned_re;
   reg signed [19:0] turned_im;
 
@@ -420,27 +432,34 @@ module eigen (
       turned_re <= 20'sd0;
       turned_im <= 20'sd0;
       root_z <= 18'sd0;
-    end else if (phase == 3'd3) begin
+    end else if (phase == 3'd7) begin
       turned_re <= cordic_x_out;
       turned_im <= cordic_y_out;
       root_z <= theta_half_late + cordic_z_out;
     end
   end
 
-  // K |S| AT THE SCALE OF T' / 4, CYCLES 44 TO 46
+  // K |S| AT THE SCALE OF T' / 4, CYCLES 29 TO 47
+  // The root of Delta is ready in cycle 45.
   wire [3:0] delta_shift_late;
-  wire signed [34:0] root_product;
+  reg signed [34:0] root_product;
 
   frame_delay #(.WIDTH(4), .STAGES(4)) u_delta_shift_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd1), .d(delta_shift), .q(delta_shift_late));
+      .clk(clk), .rst_n(rst_n), .load(phase == 3'd3), .d(delta_shift), .q(delta_shift_late));
 
-  pipelined_multiplier #(.A_WIDTH(19), .B_WIDTH(16)) u_root_gain (
-      .clk(clk),
-      .rst_n(rst_n),
-      .a({1'b0, root}),
-      .b(ROOT_GAIN),
-      .product(root_product)
-  );
+  // Constant factors are multiplied here rather than in a pipelined_multiplier, whose
+  // operand registers would hide the constant from synthesis.
+  reg [17:0] root_operand;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_operand <= 18'd0;
+      root_product <= 35'sd0;
+    end else begin
+      root_operand <= root;
+      root_product <= $signed({1'b0, root_operand}) * ROOT_GAIN;
+    end
+  end
 
   wire [4:0] root_shift = 5'd24 - {1'b0, delta_shift_late};
   wire [34:0] root_shifted = root_product >> root_shift;
@@ -449,11 +468,11 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       root_gain <= 20'd0;
-    else if (phase == 3'd6)
+    else if (phase == 3'd7)
       root_gain <= root_shifted[19:0];
   end
 
-  // LARGER ROOT, CYCLES 47 AND 48
+  // LARGER ROOT, CYCLES 48 AND 49
   reg signed [20:0] larger_re;
   reg signed [20:0] larger_im;
 
@@ -461,7 +480,7 @@ module eigen (
     if (!rst_n) begin
       larger_re <= 21'sd0;
       larger_im <= 21'sd0;
-    end else if (phase == 3'd7) begin
+    end else if (phase == 3'd0) begin
       if (turned_re[19]) begin
         larger_re <= $signed({1'b0, root_gain}) - turned_re;
         larger_im <= -turned_im;
@@ -485,7 +504,7 @@ module eigen (
       larger_shift <= 2'd0;
       root_x <= 20'sd0;
       root_y <= 20'sd0;
-    end else if (phase == 3'd0) begin
+    end else if (phase == 3'd1) begin
       larger_shift <= larger_shift_next;
       root_x <= larger_re_shifted[19:0];
       root_y <= larger_im_shifted[19:0];
@@ -493,9 +512,9 @@ module eigen (
   end
 
   frame_delay #(.WIDTH(2), .STAGES(2)) u_larger_shift_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd0), .d(larger_shift), .q(larger_shift_late));
+      .clk(clk), .rst_n(rst_n), .load(phase == 3'd1), .d(larger_shift), .q(larger_shift_late));
 
-  // RETARDANCE, CYCLES 64 AND 65
+  // RETARDANCE, CYCLES 65 AND 66
   reg signed [17:0] ret_angle;
   reg [15:0] ret;
   wire [18:0] ret_rounded = ret_angle[17] ? {1'b0, ~ret_angle} + 19'd3 : {1'b0, ret_angle} + 19'd2;
@@ -505,14 +524,14 @@ module eigen (
       ret_angle <= 18'sd0;
       ret <= 16'd0;
     end else begin
-      if (phase == 3'd0)
-        ret_angle <= (cordic_z_out <<< 1) - d_angle_late;
       if (phase == 3'd1)
+        ret_angle <= (cordic_z_out <<< 1) - d_angle_late;
+      if (phase == 3'd2)
         ret <= ret_rounded[17:2];
     end
   end
 
-  // PDL, CYCLES 68 TO 72
+  // PDL, CYCLES 69 TO 73
   wire [4:0] d_shift_late;
 
   frame_delay #(.WIDTH(5), .STAGES(7)) u_d_shift_delay (
@@ -524,33 +543,37 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ratio <= 22'sd0;
-    else if (phase == 3'd4)
+    else if (phase == 3'd5)
       ratio <= $signed({4'd0, log_result, 1'b0}) - $signed({5'd0, d_log_late})
                + (exponent_term <<< 12) - $signed({10'd0, GAIN_OFFSET});
   end
 
   reg signed [21:0] ratio_magnitude;
-  wire signed [37:0] pdl_product;
+  reg signed [37:0] pdl_product;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ratio_magnitude <= 22'sd0;
-    else if (phase == 3'd5)
+    else if (phase == 3'd6)
       ratio_magnitude <= ratio[21] ? -ratio : ratio;
   end
 
-  pipelined_multiplier #(.A_WIDTH(22), .B_WIDTH(16)) u_pdl_scale (
-      .clk(clk),
-      .rst_n(rst_n),
-      .a(ratio_magnitude),
-      .b(PDL_SCALE),
-      .product(pdl_product)
-  );
+  reg signed [21:0] pdl_operand;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pdl_operand <= 22'sd0;
+      pdl_product <= 38'sd0;
+    end else begin
+      pdl_operand <= ratio_magnitude;
+      pdl_product <= pdl_operand * PDL_SCALE;
+    end
+  end
 
   wire [37:0] pdl_rounded = pdl_product + 38'd32768;
   wire [15:0] pdl = (pdl_rounded[37:32] != 6'd0) ? 16'hFFFF : pdl_rounded[31:16];
 
-  // RESULT, CYCLE 72
+  // RESULT, CYCLE 73
   wire [9:0] segment_late;
   wire live_late = segment_late[9];
 
@@ -587,8 +610,8 @@ module eigen (
       out_index <= 9'd0;
       out_result <= 32'd0;
     end else begin
-      out_valid <= (phase == 3'd0) && live_late;
-      if (phase == 3'd0) begin
+      out_valid <= (phase == 3'd1) && live_late;
+      if (phase == 3'd1) begin
         out_index <= segment_late[8:0];
         out_result <= {ret_final, pdl_final};
       end

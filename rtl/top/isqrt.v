@@ -1,60 +1,87 @@
-// Pipelined integer square root of a 36-bit radicand whose low 16 bits are zero.
+// Integer square root of a 36-bit radicand whose low 16 bits are zero, in two iterative halves.
 `default_nettype none
 
 module isqrt (
     input wire clk,
     input wire rst_n,
+    input wire start,                     // take value; starts at least eight cycles apart
     input wire [19:0] value,              // radicand = value * 2^16
-    output wire [17:0] root               // floor(sqrt(value * 2^16)), 18 stages later
+    output wire [17:0] root               // floor(sqrt(value * 2^16)), eight cycles after the next start
 );
 
-  localparam STAGES = 18;
+  // The upper half takes the radicand at start and then forms root bits 17 to 8, two a
+  // cycle. At the next start the lower half takes them over and forms bits 7 to 0 from
+  // zero pairs, one a cycle.
 
-  genvar j;
-  generate
-    for (j = 0; j < STAGES; j = j + 1) begin : stage
-      // remainder stays below 2 * root + 1, so stage j needs j + 2 bits
-      reg [j+1:0] remainder;
-      reg [j:0] partial_root;
-      reg [19:0] radicand;
-      wire [1:0] pair;
-      wire [j+2:0] widened;
-      wire [j+2:0] trial;
-      wire take;
-      wire [j:0] root_next;
-      wire [19:0] radicand_next;
+  // UPPER HALF
+  // remainder stays below 2 * root + 1, so ten root bits need an 11-bit remainder
+  reg [10:0] upper_remainder;
+  reg [9:0] upper_root;
+  reg [19:0] radicand;
+  reg [2:0] upper_cycles;
 
-      if (j == 0) begin : first
-        assign pair = value[19:18];
-        assign widened = {1'b0, pair};
-        assign trial = 3'b001;
-        assign root_next = take;
-        assign radicand_next = {value[17:0], 2'b00};
-      end else begin : later
-        assign pair = (j < 10) ? stage[j-1].radicand[19:18] : 2'b00;
-        assign widened = {stage[j-1].remainder, pair};
-        assign trial = {stage[j-1].partial_root, 2'b01};
-        assign root_next = {stage[j-1].partial_root, take};
-        assign radicand_next = {stage[j-1].radicand[17:0], 2'b00};
-      end
+  reg [10:0] upper_remainder_chain [0:2];
+  reg [9:0] upper_root_chain [0:2];
+  reg [19:0] radicand_chain [0:2];
+  reg [12:0] upper_widened;
+  reg [12:0] upper_difference;
+  integer k;
 
-      assign take = widened >= trial;
-
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          remainder <= {(j+2){1'b0}};
-          partial_root <= {(j+1){1'b0}};
-          radicand <= 20'd0;
-        end else begin
-          remainder <= take ? widened - trial : widened;
-          partial_root <= root_next;
-          radicand <= radicand_next;
-        end
-      end
+  always @(*) begin
+    upper_remainder_chain[0] = upper_remainder;
+    upper_root_chain[0] = upper_root;
+    radicand_chain[0] = radicand;
+    for (k = 0; k < 2; k = k + 1) begin
+      upper_widened = {upper_remainder_chain[k], radicand_chain[k][19:18]};
+      upper_difference = upper_widened - {1'b0, upper_root_chain[k], 2'b01};
+      upper_remainder_chain[k+1] = upper_difference[12] ? upper_widened[10:0] : upper_difference[10:0];
+      upper_root_chain[k+1] = {upper_root_chain[k][8:0], ~upper_difference[12]};
+      radicand_chain[k+1] = {radicand_chain[k][17:0], 2'b00};
     end
-  endgenerate
+  end
 
-  assign root = stage[STAGES-1].partial_root;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_remainder <= 11'd0;
+      upper_root <= 10'd0;
+      radicand <= 20'd0;
+      upper_cycles <= 3'd0;
+    end else if (start) begin
+      upper_remainder <= 11'd0;
+      upper_root <= 10'd0;
+      radicand <= value;
+      upper_cycles <= 3'd5;
+    end else if (upper_cycles != 3'd0) begin
+      upper_remainder <= upper_remainder_chain[2];
+      upper_root <= upper_root_chain[2];
+      radicand <= radicand_chain[2];
+      upper_cycles <= upper_cycles - 3'd1;
+    end
+  end
+
+  // LOWER HALF
+  reg [18:0] lower_remainder;
+  reg [17:0] lower_root;
+  reg [2:0] lower_cycles;
+
+  wire [18:0] lower_remainder_start = start ? {8'd0, upper_remainder} : lower_remainder;
+  wire [17:0] lower_root_start = start ? {8'd0, upper_root} : lower_root;
+  wire [20:0] lower_widened = {lower_remainder_start, 2'b00};
+  wire [20:0] lower_difference = lower_widened - {1'b0, lower_root_start, 2'b01};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_remainder <= 19'd0;
+      lower_root <= 18'd0;
+      lower_cycles <= 3'd0;
+    end else if (start || (lower_cycles != 3'd0)) begin
+      lower_remainder <= lower_difference[20] ? lower_widened[18:0] : lower_difference[18:0];
+      lower_root <= {lower_root_start[16:0], ~lower_difference[20]};
+      lower_cycles <= start ? 3'd7 : lower_cycles - 3'd1;
+    end
+  end
+
+  assign root = lower_root;
 
 endmodule
 

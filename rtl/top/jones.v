@@ -16,7 +16,7 @@ module jones (
     output reg seg_valid,
     output reg [8:0] seg_index,
     output reg [69:0] seg_t,              // {T_re[34:0], T_im[34:0]}
-    output reg [73:0] seg_dm,             // {Dm_re[36:0], Dm_im[36:0]}
+    output wire [73:0] seg_dm,            // {Dm_re[36:0], Dm_im[36:0]}, with seg_valid only
     output reg [5:0] seg_ed
 );
 
@@ -25,7 +25,7 @@ module jones (
   // eight cycles. Cycle numbers in the labels below count from the bin's address cycle.
 
   localparam [12:0] LAST_ADDRESS = 13'd4087;          // end of cycle 8 * 510 + 7
-  localparam [12:0] LAST_SEGMENT = 13'd4125;          // end of cycle 8 * 511 + 37
+  localparam [12:0] LAST_SEGMENT = 13'd4128;          // end of cycle 8 * 511 + 40
 
   // SPECTRUM INPUT REGISTERS, CYCLE 5
   reg [31:0] spectrum0;
@@ -260,7 +260,7 @@ module jones (
     end
   end
 
-  // MATRICES M(n) AND B = M(n-1), CYCLE 16
+  // MATRICES M(n) AND B = M(n-1), CYCLE 17
   // B starts as the identity, so bin 0 gets T = m11 + m22 from the same products.
   reg signed [15:0] a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im;
   reg signed [15:0] b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im;
@@ -272,7 +272,7 @@ module jones (
     end else if (start && !busy) begin
       {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im} <=
           {16'sd1, 16'sd0, 16'sd0, 16'sd0, 16'sd0, 16'sd0, 16'sd1, 16'sd0};
-    end else if (running && (phase == 3'd0) && (count >= 13'd16)) begin
+    end else if (running && (phase == 3'd1) && (count >= 13'd17)) begin
       a11_re <= m11_copy[31:16];
       a11_im <= m11_copy[15:0];
       a21_re <= m21_copy[31:16];
@@ -286,105 +286,81 @@ module jones (
     end
   end
 
-  // DETERMINANT AND TRACE, OPERANDS IN CYCLES 17 TO 24, PRODUCTS IN CYCLES 20 TO 27
-  reg signed [15:0] det_a;
+  // DETERMINANT AND TRACE, OPERANDS IN CYCLES 18 TO 25, PRODUCTS IN CYCLES 20 TO 27
+  // The operands go straight into the multipliers' own registers. The three multipliers
+  // take the same element of M(n) in every phase; the determinant pairs it with M(n) and
+  // the trace with B.
+  reg signed [15:0] element_a;
   reg signed [15:0] det_b;
-  reg signed [15:0] trace_re_a;
   reg signed [15:0] trace_re_b;
-  reg signed [15:0] trace_im_a;
   reg signed [15:0] trace_im_b;
   wire signed [31:0] det_product;
   wire signed [31:0] trace_re_product;
   wire signed [31:0] trace_im_product;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      det_a <= 16'sd0;
-      det_b <= 16'sd0;
-      trace_re_a <= 16'sd0;
-      trace_re_b <= 16'sd0;
-      trace_im_a <= 16'sd0;
-      trace_im_b <= 16'sd0;
-    end else begin
-      case (phase)
-        3'd1: begin
-          det_a <= a11_re;
-          det_b <= a22_re;
-          trace_re_a <= a11_re;
-          trace_re_b <= b22_re;
-          trace_im_a <= a11_re;
-          trace_im_b <= b22_im;
-        end
-        3'd2: begin
-          det_a <= a11_im;
-          det_b <= a22_im;
-          trace_re_a <= a11_im;
-          trace_re_b <= b22_im;
-          trace_im_a <= a11_im;
-          trace_im_b <= b22_re;
-        end
-        3'd3: begin
-          det_a <= a12_re;
-          det_b <= a21_re;
-          trace_re_a <= a12_re;
-          trace_re_b <= b21_re;
-          trace_im_a <= a12_re;
-          trace_im_b <= b21_im;
-        end
-        3'd4: begin
-          det_a <= a12_im;
-          det_b <= a21_im;
-          trace_re_a <= a12_im;
-          trace_re_b <= b21_im;
-          trace_im_a <= a12_im;
-          trace_im_b <= b21_re;
-        end
-        3'd5: begin
-          det_a <= a11_re;
-          det_b <= a22_im;
-          trace_re_a <= a21_re;
-          trace_re_b <= b12_re;
-          trace_im_a <= a21_re;
-          trace_im_b <= b12_im;
-        end
-        3'd6: begin
-          det_a <= a11_im;
-          det_b <= a22_re;
-          trace_re_a <= a21_im;
-          trace_re_b <= b12_im;
-          trace_im_a <= a21_im;
-          trace_im_b <= b12_re;
-        end
-        3'd7: begin
-          det_a <= a12_re;
-          det_b <= a21_im;
-          trace_re_a <= a22_re;
-          trace_re_b <= b11_re;
-          trace_im_a <= a22_re;
-          trace_im_b <= b11_im;
-        end
-        default: begin
-          det_a <= a12_im;
-          det_b <= a21_re;
-          trace_re_a <= a22_im;
-          trace_re_b <= b11_im;
-          trace_im_a <= a22_im;
-          trace_im_b <= b11_re;
-        end
-      endcase
-    end
+  always @(*) begin
+    case (phase)
+      3'd2: begin
+        element_a = a11_re;
+        det_b = a22_re;
+        trace_re_b = b22_re;
+        trace_im_b = b22_im;
+      end
+      3'd3: begin
+        element_a = a11_im;
+        det_b = a22_im;
+        trace_re_b = b22_im;
+        trace_im_b = b22_re;
+      end
+      3'd4: begin
+        element_a = a12_re;
+        det_b = a21_re;
+        trace_re_b = b21_re;
+        trace_im_b = b21_im;
+      end
+      3'd5: begin
+        element_a = a12_im;
+        det_b = a21_im;
+        trace_re_b = b21_im;
+        trace_im_b = b21_re;
+      end
+      3'd6: begin
+        element_a = a21_re;
+        det_b = a12_im;
+        trace_re_b = b12_re;
+        trace_im_b = b12_im;
+      end
+      3'd7: begin
+        element_a = a21_im;
+        det_b = a12_re;
+        trace_re_b = b12_im;
+        trace_im_b = b12_re;
+      end
+      3'd0: begin
+        element_a = a22_re;
+        det_b = a11_im;
+        trace_re_b = b11_re;
+        trace_im_b = b11_im;
+      end
+      default: begin
+        element_a = a22_im;
+        det_b = a11_re;
+        trace_re_b = b11_im;
+        trace_im_b = b11_re;
+      end
+    endcase
   end
 
   pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_det (
-      .clk(clk), .rst_n(rst_n), .a(det_a), .b(det_b), .product(det_product));
+      .clk(clk), .rst_n(rst_n), .a(element_a), .b(det_b), .product(det_product));
 
   pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_trace_re (
-      .clk(clk), .rst_n(rst_n), .a(trace_re_a), .b(trace_re_b), .product(trace_re_product));
+      .clk(clk), .rst_n(rst_n), .a(element_a), .b(trace_re_b), .product(trace_re_product));
 
   pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_trace_im (
-      .clk(clk), .rst_n(rst_n), .a(trace_im_a), .b(trace_im_b), .product(trace_im_product));
+      .clk(clk), .rst_n(rst_n), .a(element_a), .b(trace_im_b), .product(trace_im_product));
 
-  // Product of operand phase p arrives in phase p + 3; signs by that arrival phase.
+  // Product of operand phase p arrives in phase p + 2; signs by that arrival phase.
   // The controls are decoded one cycle early and registered, away from the adders.
   wire [2:0] phase_next = phase + 3'd1;
   reg det_subtract_next;
@@ -414,22 +390,22 @@ module jones (
         trace_im_subtract_next = 1'b1;
       end
       3'd0: begin
-        det_subtract_next = 1'b0;
+        det_subtract_next = 1'b1;
         trace_re_subtract_next = 1'b1;
         trace_im_subtract_next = 1'b1;
       end
       3'd1: begin
-        det_subtract_next = 1'b0;
+        det_subtract_next = 1'b1;
         trace_re_subtract_next = 1'b0;
         trace_im_subtract_next = 1'b1;
       end
       3'd2: begin
-        det_subtract_next = 1'b1;
+        det_subtract_next = 1'b0;
         trace_re_subtract_next = 1'b0;
         trace_im_subtract_next = 1'b0;
       end
       default: begin
-        det_subtract_next = 1'b1;
+        det_subtract_next = 1'b0;
         trace_re_subtract_next = 1'b1;
         trace_im_subtract_next = 1'b0;
       end
@@ -500,7 +476,7 @@ module jones (
     end
   end
 
-  // BLOCK-FLOATING DETERMINANT, CYCLES 28 AND 29
+  // BLOCK-FLOATING DETERMINANT, CYCLES 28 TO 30
   // L(det): the folded parts get a one appended, so the leading one of that word sits at bit L.
   reg [34:0] det_folded;
   reg [34:0] det_leading;
@@ -537,85 +513,90 @@ module jones (
     end else begin
       if (phase == 3'd4)
         exponent <= (det_bits > 6'd17) ? det_excess[4:0] : 5'd0;
-      if (phase == 3'd5) begin
+      if (phase == 3'd6) begin
         dm_re <= det_re_shifted[17:0];
         dm_im <= det_im_shifted[17:0];
       end
     end
   end
 
-  // DETERMINANT PRODUCT, OPERANDS IN CYCLES 30 TO 33, PRODUCTS IN CYCLES 33 TO 36, SUMS IN CYCLES 35 AND 37
+  // DETERMINANT PRODUCT, OPERANDS IN CYCLES 31 TO 38, PRODUCTS IN CYCLES 33 TO 40, SUMS IN CYCLES 36 AND 40
+  // Each 18-bit by 18-bit product is taken in two halves of the previous determinant, low
+  // nine bits first, so one narrow multiplier fills all eight cycles of the frame. The
+  // operands go straight into the multiplier's own registers.
   reg signed [17:0] dm_a;
-  reg signed [17:0] dm_b;
-  wire signed [35:0] dm_product;
+  reg signed [17:0] dm_half_source;
+  reg dm_high_half;
+  reg signed [9:0] dm_b;
+  wire signed [27:0] dm_product;
+
+  always @(*) begin
+    case (phase_next[2:1])
+      2'd0: begin
+        dm_a = dm_re;
+        dm_half_source = dm_previous_re;
+      end
+      2'd1: begin
+        dm_a = dm_im;
+        dm_half_source = dm_previous_im;
+      end
+      2'd2: begin
+        dm_a = dm_re;
+        dm_half_source = dm_previous_im;
+      end
+      default: begin
+        dm_a = dm_im;
+        dm_half_source = dm_previous_re;
+      end
+    endcase
+    dm_high_half = ~phase[0];
+    dm_b = dm_high_half ? {dm_half_source[17], dm_half_source[17:9]} : {1'b0, dm_half_source[8:0]};
+  end
+
+  pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(10)) u_dm (
+      .clk(clk), .rst_n(rst_n), .a(dm_a), .b(dm_b), .product(dm_product));
+
+  // Product of operand phase p arrives in phase p + 2; controls by that arrival phase.
+  reg dm_restart;
+  reg dm_subtract;
+  reg dm_shift;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dm_a <= 18'sd0;
-      dm_b <= 18'sd0;
+      dm_restart <= 1'b0;
+      dm_subtract <= 1'b0;
+      dm_shift <= 1'b0;
     end else begin
-      case (phase)
-        3'd6: begin
-          dm_a <= dm_re;
-          dm_b <= dm_previous_re;
-        end
-        3'd7: begin
-          dm_a <= dm_im;
-          dm_b <= dm_previous_im;
-        end
-        3'd0: begin
-          dm_a <= dm_re;
-          dm_b <= dm_previous_im;
-        end
-        default: begin
-          dm_a <= dm_im;
-          dm_b <= dm_previous_re;
-        end
-      endcase
+      dm_restart <= (phase_next == 3'd1) || (phase_next == 3'd5);
+      dm_subtract <= (phase_next == 3'd3) || (phase_next == 3'd4);
+      dm_shift <= ~phase_next[0];
     end
   end
 
-  pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_dm (
-      .clk(clk), .rst_n(rst_n), .a(dm_a), .b(dm_b), .product(dm_product));
-
-  // Each 37-bit sum takes two cycles, low half first, to keep the carry chain short.
-  reg signed [35:0] dm_first;
-  wire dm_subtract = phase == 3'd2;
-  wire [35:0] dm_addend = dm_product ^ {36{dm_subtract}};
-  wire [19:0] dm_low_sum = {1'b0, dm_first[18:0]} + {1'b0, dm_addend[18:0]} + {19'd0, dm_subtract};
-  reg [18:0] dm_low;
-  reg dm_carry;
-  reg signed [17:0] dm_high_first;
-  reg signed [17:0] dm_high_addend;
-  wire signed [17:0] dm_high_sum = dm_high_first + dm_high_addend + {17'd0, dm_carry};
+  reg signed [36:0] dm_sum;
+  wire signed [36:0] dm_base = dm_restart ? 37'sd0 : dm_sum;
+  wire signed [36:0] dm_term = dm_shift ? {dm_product, 9'd0} : {{9{dm_product[27]}}, dm_product};
+  wire signed [36:0] dm_addend = dm_term ^ {37{dm_subtract}};
+  wire signed [36:0] dm_next = dm_base + dm_addend + {36'd0, dm_subtract};
   reg signed [36:0] dm_product_re;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dm_first <= 36'sd0;
-      dm_low <= 19'd0;
-      dm_carry <= 1'b0;
-      dm_high_first <= 18'sd0;
-      dm_high_addend <= 18'sd0;
+      dm_sum <= 37'sd0;
       dm_product_re <= 37'sd0;
     end else begin
-      if (phase == 3'd1 || phase == 3'd3)
-        dm_first <= dm_product;
-      if (phase == 3'd2 || phase == 3'd4) begin
-        dm_low <= dm_low_sum[18:0];
-        dm_carry <= dm_low_sum[19];
-        dm_high_first <= {dm_first[35], dm_first[35:19]};
-        dm_high_addend <= {dm_addend[35], dm_addend[35:19]};
-      end
-      if (phase == 3'd3)
-        dm_product_re <= {dm_high_sum, dm_low};
+      dm_sum <= dm_next;
+      if (phase == 3'd4)
+        dm_product_re <= dm_next;
     end
   end
 
-  wire segment_done = running && (phase == 3'd4) && (count >= 13'd36);
-  wire segment_out = running && (phase == 3'd5) && (count >= 13'd37);
+  wire exponent_done = running && (phase == 3'd4) && (count >= 13'd36);
+  wire segment_done = running && (phase == 3'd6) && (count >= 13'd38);
+  wire segment_out = running && (phase == 3'd0) && (count >= 13'd40);
 
   // The previous determinant starts as 1 with exponent 0, so bin 0 gets Dm = dm(0).
+  // The exponent moves on two cycles before the mantissa, which is read until cycle 38.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_previous_re <= 18'sd0;
@@ -626,21 +607,23 @@ module jones (
         dm_previous_re <= 18'sd1;
         dm_previous_im <= 18'sd0;
         exponent_previous <= 5'd0;
-      end else if (segment_done) begin
-        dm_previous_re <= dm_re;
-        dm_previous_im <= dm_im;
-        exponent_previous <= exponent;
+      end else begin
+        if (segment_done) begin
+          dm_previous_re <= dm_re;
+          dm_previous_im <= dm_im;
+        end
+        if (exponent_done)
+          exponent_previous <= exponent;
       end
     end
   end
 
-  // SEGMENT OUTPUT, CYCLE 38
+  // SEGMENT OUTPUT, CYCLE 41
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_valid <= 1'b0;
       seg_index <= 9'd0;
       seg_t <= 70'd0;
-      seg_dm <= 74'd0;
       seg_ed <= 6'd0;
     end else begin
       seg_valid <= segment_out;
@@ -652,10 +635,12 @@ module jones (
         seg_t <= {trace_re, trace_im};
       if (phase == 3'd4)
         seg_ed <= {1'b0, exponent} + {1'b0, exponent_previous};
-      if (phase == 3'd5)
-        seg_dm <= {dm_product_re, dm_high_sum, dm_low};
     end
   end
+
+  // The determinant product comes straight from its sum registers, so it is valid only
+  // in the cycle of seg_valid; eigen takes its inputs in that cycle.
+  assign seg_dm = {dm_product_re, dm_sum};
 
 endmodule
 
