@@ -161,7 +161,7 @@ Eigen unit
   ``|arg(l1 conj(l2))|`` and PDL is ``|20 log10(|l1|/|l2|)|``. Both are unchanged by a
   common scale of the product, so T is shifted by s bits and D by 2s bits per segment,
   with s from the larger of 2 msb(T) and msb(D). A single shift on both would change the
-  eigenvalues. The unit is a pipeline of CORDIC stages, one per cycle.
+  eigenvalues. The unit shares one 7-stage CORDIC, one stage per cycle, over the 8-cycle frame of a segment; each entry goes round it twice.
 
 Units
 -----
