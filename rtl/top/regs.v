@@ -179,6 +179,7 @@ module regs (
             if (win_refuse) begin
                 core_done <= 1'b1;
                 core_rdata <= 32'd0;
+                window_addr <= window_addr + 8'd1;
             end
             case (access)
                 IDLE: begin

@@ -7,7 +7,7 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
-def main(log_path, case_dir, dropped=0, cut=False, expect_results=False, lost=0, aborts=None):
+def main(log_path, case_dir, dropped=0, cut=False, expect_results=False, lost=0, aborts=None, burst=0):
     if not os.path.exists(log_path):
         print("FAIL no log")
         return 1
@@ -106,6 +106,10 @@ def main(log_path, case_dir, dropped=0, cut=False, expect_results=False, lost=0,
             failures.append("result %d framing" % k)
             break
 
+    runs = [int(line.split()[1]) for line in lines if line.startswith("STREAM_RUN")]
+    if burst and (not runs or runs[0] < burst):
+        failures.append("longest run of back-to-back results %s, expected at least %d" % (runs, burst))
+
     for line in lines:
         if line.startswith("IDLE") and "1" in line.split()[1]:
             failures.append("gates open in an idle gap: " + line)
@@ -132,4 +136,5 @@ if __name__ == "__main__":
                   dropped=int(arguments[arguments.index("--drop") + 1]) if "--drop" in arguments else 0,
                   cut="--cut" in arguments, expect_results="--results" in arguments,
                   lost=int(arguments[arguments.index("--lost") + 1]) if "--lost" in arguments else 0,
-                  aborts=int(arguments[arguments.index("--aborts") + 1]) if "--aborts" in arguments else None))
+                  aborts=int(arguments[arguments.index("--aborts") + 1]) if "--aborts" in arguments else None,
+                  burst=int(arguments[arguments.index("--burst") + 1]) if "--burst" in arguments else 0))

@@ -2,7 +2,7 @@
 # Unit and flow benches of the top control units; any failure exits non-zero.
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/top/units
+BUILD=${BUILD:-$ROOT/build/top/units}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
 KIT_FILES="$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -46,11 +46,18 @@ wait
 run_flow reset "+sweeps=0 +reset_stream" &
 run_flow close "+sweeps=23 +close=700" --cut &
 wait
+run_flow stream "+sweeps=12 +ready_random=7" --burst 200 &
+# Enable falls after pair 600 of sweep 1; sweep 2 follows with the engine disabled.
+run_flow disable "+sweeps=12 +disable_at=600" &
+wait
+# As above, but sweep 2 starts at pair 1500 of sweep 1: sweep 1 is aborted, sweep 2 ignored.
+run_flow disable_cut "+sweeps=12 +disable_at=600 +cut=1500" --cut &
 # The error is raised 120 ns after the arm of the second sweep; both sweeps are lost.
-run_flow overrun "+sweeps=012 +error_at=335200" --lost 2 --aborts 1
+run_flow overrun "+sweeps=012 +error_at=335200" --lost 2 --aborts 1 &
+wait
 
 status=0
-for name in sweeps idle drop cut reset close overrun; do
+for name in sweeps idle drop cut reset close stream disable disable_cut overrun; do
     if tail -1 "$name/check.log" 2>/dev/null | grep -q "^PASS"; then
         echo "PASS flow $name"
     else

@@ -75,7 +75,11 @@ module tb_ofdr_top_flow;
             bin_delay[k] <= bin_delay[k-1];
             bin_addr_delay[k] <= bin_addr_delay[k-1];
         end
-        if (bin_delay[3][0])
+        // A core reset cancels the bin reads still in flight.
+        if (dut.core_rst_n !== 1'b1)
+            for (k = 0; k < 4; k = k + 1)
+                bin_delay[k] <= 4'd0;
+        else if (bin_delay[3][0])
             $fdisplay(log_file, "BIN %0d %08x %08x %08x %08x", bin_addr_delay[3],
                       dut.bin_data[31:0], dut.bin_data[63:32], dut.bin_data[95:64], dut.bin_data[127:96]);
         for (k = 0; k < 4; k = k + 1) begin
@@ -104,13 +108,74 @@ module tb_ofdr_top_flow;
     endgenerate
 
     // SINK
+    // +ready_random=SEED runs, from each first result on, res_ready low for 6000
+    // cycles, toggling every cycle for 200, random for 400, then high.
     integer ready_low;
+    integer ready_seed;
+    integer phase;
 
     initial begin
         if ($value$plusargs("ready_low=%d", ready_low)) begin
             res_ready = 1'b0;
             #(ready_low);
             res_ready = 1'b1;
+        end
+    end
+
+    initial begin
+        if ($value$plusargs("ready_random=%d", ready_seed)) begin
+            forever begin
+                while (!(res_valid & res_first)) @(posedge clk);
+                #1 res_ready = 1'b0;
+                repeat (6000) @(posedge clk);
+                for (phase = 0; phase < 200; phase = phase + 1) begin
+                    @(posedge clk);
+                    #1 res_ready = ~res_ready;
+                end
+                for (phase = 0; phase < 400; phase = phase + 1) begin
+                    @(posedge clk);
+                    #1 res_ready = $random(ready_seed);
+                end
+                @(posedge clk);
+                #1 res_ready = 1'b1;
+                while (!(res_valid & res_ready & res_last)) @(posedge clk);
+                @(posedge clk);
+            end
+        end
+    end
+
+    // STREAM PROTOCOL
+    // A word offered without ready must stay, unchanged, until it transfers.
+    reg        held_valid = 1'b0;
+    reg [33:0] held_word = 34'd0;
+    integer    segment = 0;
+    integer    stream_run = 0;
+    integer    longest_run = 0;
+
+    always @(posedge clk) begin
+        if (dut.core_rst_n !== 1'b1) begin
+            if (res_valid !== 1'b0) begin
+                $display("ERROR res_valid high in reset at %0t", $time);
+                errors = errors + 1;
+            end
+            held_valid <= 1'b0;
+            segment = 0;
+            stream_run = 0;
+        end else begin
+            if (held_valid && (res_valid !== 1'b1 || {res_first, res_last, res_data} !== held_word)) begin
+                $display("ERROR result withdrawn or changed while waiting at %0t", $time);
+                errors = errors + 1;
+            end
+            held_valid <= res_valid & ~res_ready;
+            held_word <= {res_first, res_last, res_data};
+            if (res_valid & res_ready) begin
+                segment = res_last ? 0 : segment + 1;
+                stream_run = stream_run + 1;
+                if (stream_run > longest_run)
+                    longest_run = stream_run;
+            end else begin
+                stream_run = 0;
+            end
         end
     end
 
@@ -143,6 +208,70 @@ module tb_ofdr_top_flow;
     integer cut;
     integer gap;
     integer close;
+    reg     ignored = 1'b0;
+
+    // ENGINE DISABLE
+    // +disable_at=P clears CTRL.enable after pair P of the first sweep. The capture
+    // must finish, the window must stay refused until its end and be writable after
+    // it, and later sweeps must be ignored.
+    integer disable_at;
+    integer polls;
+    reg     disable_done = 1'b1;
+    event   disable_go;
+    reg [31:0] status;
+
+    initial begin
+        if ($value$plusargs("disable_at=%d", disable_at)) begin
+            disable_done = 1'b0;
+            @(disable_go);
+            reg_access(1'b1, 8'h01, 0, value);
+            reg_access(1'b0, 8'h02, 0, status);
+            if (status[0] !== 1'b1 || status[3] !== 1'b0) begin
+                $display("ERROR STATUS %08x during the capture after disable", status);
+                errors = errors + 1;
+            end
+            reg_access(1'b1, 8'h08, 7, value);
+            reg_access(1'b1, 8'h09, 32'h0BAD0BAD, value);
+            reg_access(1'b0, 8'h04, 0, value);
+            if (value !== 32'h20) begin
+                $display("ERROR window write during the capture not flagged %08x", value);
+                errors = errors + 1;
+            end
+            reg_access(1'b0, 8'h08, 0, value);
+            if (value !== 32'd8) begin
+                $display("ERROR WIN_ADDR %0d after a refused write", value);
+                errors = errors + 1;
+            end
+            reg_access(1'b1, 8'h04, 32'h20, value);
+            polls = 0;
+            status = 32'd0;
+            while (status[3] !== 1'b1 && polls < 4000) begin
+                reg_access(1'b0, 8'h02, 0, status);
+                polls = polls + 1;
+            end
+            $fdisplay(log_file, "CAPTURE_END %0t", $time);
+            if (status[3] !== 1'b1 || status[0] !== 1'b0) begin
+                $display("ERROR STATUS %08x after the capture", status);
+                errors = errors + 1;
+            end
+            reg_access(1'b1, 8'h08, 7, value);
+            reg_access(1'b1, 8'h09, 32'h0BAD0BAD, value);
+            reg_access(1'b1, 8'h08, 7, value);
+            reg_access(1'b0, 8'h09, 0, value);
+            if (value !== 32'h0BAD0BAD) begin
+                $display("ERROR window write after the capture not taken %08x", value);
+                errors = errors + 1;
+            end
+            reg_access(1'b1, 8'h08, 7, value);
+            reg_access(1'b1, 8'h09, window_words[7], value);
+            reg_access(1'b0, 8'h04, 0, value);
+            if (value[5] !== 1'b0) begin
+                $display("ERROR ERR_FLAGS %08x after accepted window accesses", value);
+                errors = errors + 1;
+            end
+            disable_done = 1'b1;
+        end
+    end
 
     task send_sweep(input integer number, input integer length);
         begin
@@ -169,9 +298,14 @@ module tb_ofdr_top_flow;
                 adc_state = 1'b0;
                 // The marker falls after the last position of the previous sweep
                 // and before the first sample of this one at the partition pins.
+                if (i == disable_at)
+                    -> disable_go;
                 if (i == 0) begin
                     repeat (6) @(posedge clk);
-                    #1 $fdisplay(log_file, "SWEEP %0d", number);
+                    if (ignored)
+                        #1 $fdisplay(log_file, "IGNORED %0d", number);
+                    else
+                        #1 $fdisplay(log_file, "SWEEP %0d", number);
                     repeat (2) @(posedge clk);
                 end else if (i + 1 == close) begin
                     close = 4096;
@@ -248,8 +382,12 @@ module tb_ofdr_top_flow;
             close = 4096;
         if (!$value$plusargs("gap=%d", gap))
             gap = 0;
+        if (!$value$plusargs("disable_at=%d", disable_at))
+            disable_at = 4096;
         for (s = sweep_count - 1; s >= 0; s = s - 1) begin
+            ignored = $test$plusargs("disable_at") && (s < sweep_count - 1);
             send_sweep(sweep_list[s], (s == sweep_count - 1) ? cut : 2048);
+            disable_at = 4096;
             // Idle gap: every unit gate and feed gate must be closed at its end.
             if (gap > 0 && s > 0) begin
                 repeat (gap) @(posedge clk);
@@ -258,7 +396,7 @@ module tb_ofdr_top_flow;
             end
         end
         if ($test$plusargs("reset_stream")) begin
-            while (!(res_valid & res_ready & (res_data != 0) & (dut.u_result_buf.word_index == 8'd50)))
+            while (!(res_valid & res_ready & (res_data != 0) & (segment >= 100)))
                 @(posedge clk);
             #1 rst_n = 1'b0;
             $fdisplay(log_file, "RESET");
@@ -268,10 +406,14 @@ module tb_ofdr_top_flow;
             send_sweep(sweep_list[sweep_count - 1], 2048);
         end
         repeat (12000) @(posedge clk);
+        if ($test$plusargs("ready_random"))
+            repeat (10000) @(posedge clk);
+        while (!disable_done) @(posedge clk);
         for (i = 4; i <= 10; i = i + 1) begin
             reg_access(1'b0, i, 0, value);
             $fdisplay(log_file, "REG %0d %0d", i, value);
         end
+        $fdisplay(log_file, "STREAM_RUN %0d", longest_run);
         $fdisplay(log_file, "ERRORS %0d", errors);
         $fclose(log_file);
         $display("END errors=%0d", errors);
