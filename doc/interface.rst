@@ -138,9 +138,18 @@ A pair is taken on each cycle with ``adc_valid`` high, while the engine is enabl
   less than 10 cycles apart, on a phase jump, on a short record, on a partition overrun,
   and when ``adc_sweep`` comes before pair 2,048. In the last case the new sweep starts at
   that pair.
-- Pairs after pair 2,047 without ``adc_sweep`` are ignored and flagged; the sweep is not
-  aborted.
-- Pairs before the first ``adc_sweep`` after reset or enable are ignored.
+- A pair that comes less than 10 cycles after the previous ``adc_valid`` is discarded,
+  even with ``adc_sweep``. It aborts a running sweep; outside a sweep it only sets the
+  spacing flag.
+- ``adc_sweep`` and ``adc_state`` on one pair set the framing flag, abort a running sweep
+  and start nothing.
+- Pairs after pair 2,047 without ``adc_sweep`` are ignored and set ``ERR_FLAGS``\[6];
+  the sweep is not aborted.
+- Pairs before the first ``adc_sweep`` after reset or enable are ignored, and so are the
+  pairs after an abort until the next ``adc_sweep``.
+- With ``CTRL.enable`` low, a sweep that is being captured goes on. An ``adc_sweep``
+  during that capture aborts it with a framing error and starts nothing.
+- ``STEP`` is taken at pair 0 of each sweep.
 
 Result stream
 -------------
