@@ -1,9 +1,7 @@
 // Ardmore-OFDR top level with the front end, four channel partitions, Jones stage and result stream.
 `default_nettype none
 
-module ofdr_top #(
-    parameter TAPS = 4
-) (
+module ofdr_top (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
@@ -30,6 +28,9 @@ module ofdr_top #(
     output wire        reg_ack,
     output wire [31:0] reg_rdata
 );
+
+    // The partitions are hardened at their default TAPS, and the tracker must use the same value.
+    localparam TAPS = 4;
 
     // CORE RESET
     wire core_rst_n;
@@ -224,7 +225,7 @@ module ofdr_top #(
     wire [3:0]   sts_ready;
     wire [3:0]   sts_error;
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan0 (
+    ofdr_chan u_chan0 (
         .clk (feed_clk[0]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
         .smp_valid (smp_valid[0]), .smp_data (smp_data[13:0]),
@@ -234,7 +235,7 @@ module ofdr_top #(
         .sts_done (sts_done[0]), .sts_ready (sts_ready[0]), .sts_error (sts_error[0])
     );
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan1 (
+    ofdr_chan u_chan1 (
         .clk (feed_clk[1]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
         .smp_valid (smp_valid[1]), .smp_data (smp_data[27:14]),
@@ -244,7 +245,7 @@ module ofdr_top #(
         .sts_done (sts_done[1]), .sts_ready (sts_ready[1]), .sts_error (sts_error[1])
     );
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan2 (
+    ofdr_chan u_chan2 (
         .clk (feed_clk[2]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
         .smp_valid (smp_valid[2]), .smp_data (smp_data[41:28]),
@@ -254,7 +255,7 @@ module ofdr_top #(
         .sts_done (sts_done[2]), .sts_ready (sts_ready[2]), .sts_error (sts_error[2])
     );
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan3 (
+    ofdr_chan u_chan3 (
         .clk (feed_clk[3]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[15:12]), .scan_out (scan_out[15:12]),
         .smp_valid (smp_valid[3]), .smp_data (smp_data[55:42]),
