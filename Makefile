@@ -1,0 +1,138 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth-chan synth-top ci signoff model cases rtl-tables clean \
+	ci-lock ci-model ci-mutants ci-global-place-chan ci-early-chan ci-early-top ci-floorplan-check
+
+include flow/settings.mk
+
+export TMPDIR ?= /tmp
+export NUM_THREADS
+export OMP_NUM_THREADS := $(NUM_THREADS)
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j $(NUM_THREADS)
+
+all: synth-chan synth-top
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its input files and settings changes, not their dates.
+# $(call stamp,STAMP_FILE,INPUT_FILES,SETTINGS) rewrites the stamp only when the hash differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) /dev/null; echo '$(strip $(3))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+SYNTH_SCRIPTS := flow/synth_map.tcl flow/abc_delay.script flow/settings.mk
+
+SYNTH_ENV = SYNTH_OUT=$(@D) \
+	CELL_LIB='$(CELL_LIB_SLOW)' \
+	SRAM_LIBS='$(SRAM_LIB_SLOW)' \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	TIEHI_CELL='$(TIEHI_CELL)' \
+	TIELO_CELL='$(TIELO_CELL)' \
+	BUF_CELL='$(BUF_CELL)' \
+	CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) \
+	ABC_SCRIPT=flow/abc_delay.script \
+	RTL_FILES='$(RTL_FILES)'
+
+# SYNTHESIS: PARTITION
+
+CHAN_DIR := $(BUILD)/ofdr_chan
+
+synth-chan: $(CHAN_DIR)/synth.v
+
+$(CHAN_DIR)/synth.hash: FORCE
+	$(call stamp,$@,$(RTL_FILES) flow/synth_chan.tcl $(SYNTH_SCRIPTS),ofdr_chan TAPS=$(TAPS) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE_CELLS) $(CLOCK_PERIOD_NS) $(shell $(YOSYS) -V))
+
+$(CHAN_DIR)/synth.v: $(CHAN_DIR)/synth.hash
+	$(SYNTH_ENV) SYNTH_TOP=ofdr_chan TAPS=$(TAPS) \
+		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth_chan.tcl > /dev/null \
+		|| { grep -B2 -A4 -i 'error' $(@D)/synth.log | tail -30; exit 1; }
+	@python3 scripts/cell_count.py $(@D)/synth_stat.txt | tee $(@D)/cells.txt
+
+# SYNTHESIS: TOP
+
+TOP_DIR := $(BUILD)/ofdr_top
+
+synth-top: $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.hash: FORCE
+	$(call stamp,$@,$(RTL_FILES) flow/synth_top.tcl $(SYNTH_SCRIPTS),ofdr_top blackbox=ofdr_chan $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE_CELLS) $(CLOCK_PERIOD_NS) $(shell $(YOSYS) -V))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
+	$(SYNTH_ENV) SYNTH_TOP=ofdr_top SYNTH_BLACKBOXES=ofdr_chan \
+		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth_top.tcl > /dev/null \
+		|| { grep -B2 -A4 -i 'error' $(@D)/synth.log | tail -30; exit 1; }
+	@python3 scripts/cell_count.py $(@D)/synth_stat.txt | tee $(@D)/cells.txt
+
+# PHYSICAL STAGES
+
+include flow/phys.mk
+
+# CHECKS
+
+CI_STEPS := lock model design-top design-chan bench-top bench-chan global-place-chan \
+	early-chan early-top floorplan-check
+
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory ci-$$step; then pass=$$((pass + 1)); \
+		else fail=$$((fail + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-model: model
+
+ci-design-%:
+	$(SIGNOFF_RUN) signoff/ofdr_$*.toml --only lock,design --out $(BUILD)/signoff-ci/$*-design
+
+ci-bench-%:
+	$(SIGNOFF_RUN) signoff/ofdr_$*.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$*-bench
+
+ci-mutants:
+	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --only mutants --out $(BUILD)/signoff-ci/chan-mutants
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml --only mutants --out $(BUILD)/signoff-ci/top-mutants
+
+ci-global-place-chan: global-place-chan
+
+ci-early-chan: global-place-chan
+	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --early $(CHAN_PLACED_ODB) --out $(BUILD)/signoff-ci/chan-early
+
+ci-early-top: $(TOP_DIR)/synth.v
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff-ci/top-early
+
+ci-floorplan-check: global-place-chan
+	PLACED_DB=$(CHAN_PLACED_ODB) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# Every level's flow and the full sign-off run; routing stages join as they are written.
+
+signoff: place-chan place-top
+	$(SIGNOFF_RUN) signoff/ofdr_chan.toml
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml
+
+# MODEL
+
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+rtl-tables:
+	python3 model/gen_rtl_tables.py
+
+clean:
+	rm -rf $(CHAN_DIR) $(TOP_DIR) $(BUILD)/signoff-ci
+
+FORCE:

@@ -1,0 +1,30 @@
+source flow/settings_common.tcl
+source flow/settings_chan.tcl
+
+# One corner per session: with several loaded, the fast view takes the slow
+# corner's clock-to-output and hides hold misses at the top.
+set corner [env_or CORNER slow]
+read_kit_lefs
+read_kit_libs $corner
+read_db $build_dir/4_place.odb
+set_kit_rc
+
+# The driving cell of the ports would be counted into every arc of the model, and
+# the top derates the model's arcs itself, so both commands are skipped while the
+# SDC is read.
+rename set_driving_cell sdc_set_driving_cell
+rename set_timing_derate sdc_set_timing_derate
+proc set_driving_cell {args} {}
+proc set_timing_derate {args} {}
+read_sdc $func_sdc
+rename set_driving_cell {}
+rename set_timing_derate {}
+rename sdc_set_driving_cell set_driving_cell
+rename sdc_set_timing_derate set_timing_derate
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/$design.$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef $build_dir/$design.lef
+}

@@ -1,0 +1,181 @@
+source flow/settings_common.tcl
+source flow/settings_chan.tcl
+source flow/scan.tcl
+
+read_kit_lefs
+read_kit_libs slow
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+
+puts "scan flops: [replace_scan_flops scan_en]"
+
+# MACROS BY QUERY
+
+proc macros_of {master_pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $master_pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc name_matches {insts pattern} {
+    set found {}
+    foreach inst $insts {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one instance matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [$::block getDbUnitsPerMicron]}]
+}
+
+set captures [macros_of RM_IHPSG13_1P_256x64*]
+set banks [macros_of RM_IHPSG13_2P_256x32*]
+if {[llength $captures] != 1 || [llength $banks] != 2} {
+    error "expected one capture buffer and two banks"
+}
+set capture [lindex $captures 0]
+set bank0 [name_matches $banks *bank0*]
+set bank1 [name_matches $banks *bank1*]
+set capture_width [um [[$capture getMaster] getWidth]]
+set capture_height [um [[$capture getMaster] getHeight]]
+set bank_width [um [[$bank0 getMaster] getWidth]]
+set bank_height [um [[$bank0 getMaster] getHeight]]
+
+# OUTLINE
+
+# Utilization is cell area over the core less macros and their halos. Halos sit on
+# the sides that face logic: south and east of the capture buffer, north, south
+# and east of bank 0, north and east of bank 1.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set macro_area [expr {$capture_width * $capture_height + 2 * $bank_width * $bank_height}]
+set halo_area [expr {$halo * ($capture_width + $halo + $capture_height) \
+                     + $halo * (2 * ($bank_width + $halo) + $bank_height) \
+                     + $halo * ($bank_width + $halo + $bank_height)}]
+
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+if {[llength $fixed_outline] == 2} {
+    lassign $fixed_outline width height
+} else {
+    set core_area [expr {$cell_area / $target_utilization + $macro_area + $halo_area}]
+    set width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
+    set height [snap [expr {$core_area / $width}] $row_height]
+}
+set die_width [expr {$width + 2 * $core_margin_x}]
+set die_height [expr {$height + 2 * $core_margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $width}] [expr {$core_margin_y + $height}]] \
+    -site CoreSite
+make_kit_tracks
+
+# MACRO PLACEMENT
+
+# The capture buffer sits at the north edge and bank 0 below it, both with their pins
+# down; bank 1 is mirrored at the south edge with its pins up. The interpolator band
+# lies under the capture buffer and the FFT band between the banks.
+set logic_height [expr {$height - $capture_height - 2 * $bank_height - 4 * $halo}]
+set fft_band [expr {(1.0 - $interp_band_share) * $logic_height}]
+set x0 $core_margin_x
+set y0 $core_margin_y
+set capture_y [expr {$y0 + floor(($height - $capture_height) / 0.005) * 0.005}]
+set bank0_y [expr {$y0 + [snap [expr {$bank_height + 2 * $halo + $fft_band}] $row_height]}]
+
+place_macro -macro_name [$capture getName] -location [list $x0 $capture_y] -orientation R0
+place_macro -macro_name [$bank0 getName] -location [list $x0 $bank0_y] -orientation R0
+place_macro -macro_name [$bank1 getName] -location [list $x0 $y0] -orientation MX
+foreach macro [list $capture $bank0 $bank1] {
+    $macro setPlacementStatus FIRM
+}
+
+proc add_halo {x1 y1 x2 y2} {
+    set dbu [$::block getDbUnitsPerMicron]
+    odb::dbBlockage_create $::block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+set capture_east [expr {$x0 + $capture_width}]
+set bank_east [expr {$x0 + $bank_width}]
+set bank1_north [expr {$y0 + $bank_height}]
+add_halo $x0 [expr {$capture_y - $halo}] [expr {$capture_east + $halo}] $capture_y
+add_halo $capture_east $capture_y [expr {$capture_east + $halo}] [expr {$y0 + $height}]
+add_halo $x0 [expr {$bank0_y - $halo}] [expr {$bank_east + $halo}] $bank0_y
+add_halo $x0 [expr {$bank0_y + $bank_height}] [expr {$bank_east + $halo}] [expr {$bank0_y + $bank_height + $halo}]
+add_halo $bank_east $bank0_y [expr {$bank_east + $halo}] [expr {$bank0_y + $bank_height}]
+add_halo $x0 $bank1_north [expr {$bank_east + $halo}] [expr {$bank1_north + $halo}]
+add_halo $bank_east $y0 [expr {$bank_east + $halo}] $bank1_north
+
+cut_rows
+
+# PINS
+
+# All pins sit on the inner corner (south-east in the R0 copy). Going away from the
+# corner: the control, position and sample inputs up the east edge, then clock,
+# reset and scan, status and the bin port west along the south edge.
+proc ports_by_prefix {prefixes} {
+    set names {}
+    foreach prefix $prefixes {
+        set group {}
+        foreach port [get_ports -quiet $prefix] {
+            lappend group [get_full_name $port]
+        }
+        if {[llength $group] == 0} {
+            error "no ports match $prefix"
+        }
+        lappend names {*}[lsort -dictionary $group]
+    }
+    return $names
+}
+
+set east_pins [ports_by_prefix {ctl_* pos_valid pos_frac* pos_coef* smp_valid smp_data*}]
+set south_pins [ports_by_prefix {clk rst_n test_mode scan_en scan_in* scan_out* sts_* bin_rd bin_addr* bin_data*}]
+
+set y $pin_corner_offset
+foreach name $east_pins {
+    place_pin -pin_name $name -layer Metal3 -location [list $die_width [snap $y 0.42]] \
+        -pin_size {0.8 0.2} -force_to_die_boundary
+    set y [expr {$y + $east_pin_pitch}]
+}
+set x [expr {$die_width - $pin_corner_offset}]
+foreach name $south_pins {
+    place_pin -pin_name $name -layer Metal2 -location [list [snap $x 0.48] 0] \
+        -pin_size {0.2 0.8} -force_to_die_boundary
+    set x [expr {$x - $south_pin_pitch}]
+}
+
+# FIGURES
+
+set free_area [expr {$width * $height - $macro_area - $halo_area}]
+set report [open $build_dir/2_floorplan.rpt w]
+puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
+puts $report "core_um [format %.2f $width] [format %.2f $height]"
+puts $report "cells [expr {[llength [$block getInsts]] - 3}]"
+puts $report "cell_area_um2 [format %.0f $cell_area]"
+puts $report "free_core_area_um2 [format %.0f $free_area]"
+puts $report "utilization_pct [format %.1f [expr {100.0 * $cell_area / $free_area}]]"
+puts $report "east_pins_top_um [format %.1f [expr {$y - $east_pin_pitch}]]"
+puts $report "south_pins_west_um [format %.1f [expr {$x + $south_pin_pitch}]]"
+close $report
+puts [exec cat $build_dir/2_floorplan.rpt]
+
+write_stage $build_dir/2_floorplan.odb

@@ -1,0 +1,199 @@
+source flow/settings_common.tcl
+source flow/settings_top.tcl
+source flow/scan.tcl
+
+read_kit_lefs
+read_partition_lef
+read_kit_libs slow
+read_partition_lib slow
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+
+puts "scan flops: [replace_scan_flops scan_en]"
+
+proc um {dbu} {
+    return [expr {double($dbu) / [$::block getDbUnitsPerMicron]}]
+}
+
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc insts_of {master_pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $master_pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc one_inst_of {master_pattern} {
+    set found [insts_of $master_pattern]
+    if {[llength $found] != 1} {
+        error "expected one instance of $master_pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# OUTLINE
+
+set partitions [insts_of $partition]
+if {[llength $partitions] != 4} {
+    error "expected four partitions, found [llength $partitions]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set window_table [one_inst_of RM_IHPSG13_1P_256x32*]
+set result_buffer [one_inst_of RM_IHPSG13_1P_256x64*]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+
+# Halos on the three sides of each SRAM that face logic; the fourth lies on a partition's edge.
+set width [expr {2 * $partition_width + $channel_width}]
+set sram_area 0.0
+set halo_area 0.0
+foreach sram [list $window_table $result_buffer] {
+    set sram_width [um [[$sram getMaster] getWidth]]
+    set sram_height [um [[$sram getMaster] getHeight]]
+    set sram_area [expr {$sram_area + $sram_width * $sram_height}]
+    set halo_area [expr {$halo_area + $halo * ($sram_width + 2 * $halo) + 2 * $halo * $sram_height}]
+}
+set needed_arm [expr {($cell_area / $target_utilization + $sram_area + $halo_area) / $width}]
+set arm [expr {ceil(max($arm_height, $needed_arm) / $row_height) * $row_height}]
+set height [expr {2 * $partition_height + $arm}]
+
+set die_width [expr {$width + 2 * $core_margin_x}]
+set die_height [expr {$height + 2 * $core_margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $width}] [expr {$core_margin_y + $height}]] \
+    -site CoreSite
+make_kit_tracks
+
+# PARTITIONS
+
+# The four copies sit in the corners with their pin corners at the centre of the cross.
+set x0 $core_margin_x
+set y0 $core_margin_y
+set east_x [expr {$x0 + $partition_width + $channel_width}]
+set north_y [expr {$y0 + $partition_height + $arm}]
+foreach {name row column orientation} $partition_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $partition} {
+        error "no partition $name"
+    }
+    set x [expr {$column eq "west" ? $x0 : $east_x}]
+    set y [expr {$row eq "south" ? $y0 : $north_y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# TOP SRAMS
+
+# Both SRAMs lie against the north edge of the arm with their pins down: the window
+# table in the middle of the west arm next to the front end, the result buffer in
+# the middle of the east arm next to the stream port.
+set arm_top [expr {$y0 + $partition_height + $arm}]
+proc add_halo {x1 y1 x2 y2} {
+    set dbu [$::block getDbUnitsPerMicron]
+    odb::dbBlockage_create $::block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+foreach {sram centre_x} [list $window_table [expr {$x0 + $partition_width / 2}] \
+                             $result_buffer [expr {$east_x + $partition_width / 2}]] {
+    set sram_width [um [[$sram getMaster] getWidth]]
+    set sram_height [um [[$sram getMaster] getHeight]]
+    set x [snap [expr {$centre_x - $sram_width / 2}] $site_width]
+    set y [expr {floor(($arm_top - $sram_height) / 0.005) * 0.005}]
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0
+    $sram setPlacementStatus FIRM
+    add_halo [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $sram_width + $halo}] $y
+    add_halo [expr {$x - $halo}] $y $x $arm_top
+    add_halo [expr {$x + $sram_width}] $y [expr {$x + $sram_width + $halo}] $arm_top
+}
+
+cut_rows
+
+# CHANNELS
+
+# The channels between the partitions carry wires, the clock trunk and a few
+# repeaters; a partial blockage keeps the placer from filling them with arm logic.
+foreach y [list $y0 [expr {$y0 + $partition_height + $arm}]] {
+    create_blockage -region [list [expr {$x0 + $partition_width}] $y \
+        [expr {$x0 + $partition_width + $channel_width}] [expr {$y + $partition_height}]] -max_density $channel_density
+}
+
+# PINS
+
+proc ports_by_prefix {prefixes} {
+    set names {}
+    foreach prefix $prefixes {
+        set group {}
+        foreach port [get_ports -quiet $prefix] {
+            lappend group [get_full_name $port]
+        }
+        if {[llength $group] == 0} {
+            error "no ports match $prefix"
+        }
+        lappend names {*}[lsort -dictionary $group]
+    }
+    return $names
+}
+
+# West and east pins spread over the arm, from north to south in data-flow order.
+proc place_edge_pins {names x arm_bottom arm_top pitch} {
+    set count [llength $names]
+    set pitch [expr {min($pitch, floor(($arm_top - $arm_bottom) / ($count + 1) / 0.42) * 0.42)}]
+    set y [expr {($arm_top + $arm_bottom + ($count - 1) * $pitch) / 2}]
+    foreach name $names {
+        place_pin -pin_name $name -layer Metal3 -location [list $x [snap $y 0.42]] \
+            -pin_size {0.8 0.2} -force_to_die_boundary
+        set y [expr {$y - $pitch}]
+    }
+}
+
+set arm_bottom [expr {$y0 + $partition_height}]
+place_edge_pins [ports_by_prefix {adc_valid adc_sweep adc_state adc_data0* adc_data1* kclk_phase*}] \
+    0 $arm_bottom $arm_top $edge_pin_pitch
+place_edge_pins [ports_by_prefix {res_* reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}] \
+    $die_width $arm_bottom $arm_top $edge_pin_pitch
+
+# The clock enters at the middle of the south channel; reset, test and scan pins
+# spread to both sides on Metal2 and Metal4 alternately to fit the 40 um channel.
+set centre_x [expr {$x0 + $partition_width + $channel_width / 2}]
+place_pin -pin_name clk -layer Metal2 -location [list [snap $centre_x 0.48] 0] -pin_size {0.2 0.8} -force_to_die_boundary
+set index 0
+foreach name [ports_by_prefix {rst_n test_mode scan_en scan_in* scan_out*}] {
+    set side [expr {$index % 4 < 2 ? -1 : 1}]
+    set step [expr {$index / 4 + 1}]
+    set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+    set x [snap [expr {$centre_x + $side * $step * $south_pin_pitch}] 0.48]
+    place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.2 0.8} -force_to_die_boundary
+    incr index
+}
+
+# FIGURES
+
+set free_area [expr {$width * $arm - $sram_area - $halo_area}]
+set report [open $build_dir/2_floorplan.rpt w]
+puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
+puts $report "arm_height_um [format %.2f $arm] (plan [format %.0f $arm_height], needed [format %.1f $needed_arm])"
+puts $report "cells [llength [insts_of sg13g2_*]]"
+puts $report "cell_area_um2 [format %.0f $cell_area]"
+puts $report "free_area_um2 [format %.0f $free_area]"
+puts $report "utilization_pct [format %.1f [expr {100.0 * $cell_area / $free_area}]]"
+close $report
+puts [exec cat $build_dir/2_floorplan.rpt]
+
+write_stage $build_dir/2_floorplan.odb

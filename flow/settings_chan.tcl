@@ -1,0 +1,49 @@
+# PARTITION
+
+set design ofdr_chan
+set build_dir [env_or BUILD_DIR build/ofdr_chan]
+set netlist [env_or NETLIST build/ofdr_chan/synth.v]
+set func_sdc [env_or SDC constraints/ofdr_chan_func.sdc]
+
+# FLOORPLAN
+
+set target_utilization 0.54
+set aspect_ratio 0.86          ;# height over width of the first estimate
+set halo 20.0
+set interp_band_share 0.333    ;# flop area of interp and pack against the FFT and bin port is about 1 to 2
+set row_height 3.78
+set site_width 0.48
+set core_margin_x 1.92           ;# keeps the edge rails and their vias inside the die
+set core_margin_y 3.78          ;# rows start on the site grid from the die origin
+
+# Fixed core size in um once the RTL is frozen; empty means sized from the netlist.
+set fixed_outline {}
+
+# PINS
+
+set pin_corner_offset 12.0
+set south_pin_pitch 2.4        ;# five Metal2 tracks
+set east_pin_pitch 2.52        ;# six Metal3 tracks
+
+# POWER
+
+set rail_width 0.44
+set metal5_strap_width 2.0
+set metal5_strap_pitch 11.34     ;# over the SRAMs only
+set topmetal1_strap_width 4.0
+set topmetal1_strap_pitch 60.0
+
+# ROUTING
+
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# SCAN
+
+set scan_chains {
+    {clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}}
+}
+
+# PLACEMENT
+
+set place_density 0.78
