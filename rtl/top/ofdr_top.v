@@ -1,7 +1,9 @@
 // Ardmore-OFDR top level with the front end, four channel partitions, Jones stage and result stream.
 `default_nettype none
 
-module ofdr_top (
+module ofdr_top #(
+    parameter TAPS = 4                  // must equal the TAPS the partitions are hardened at
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
@@ -28,9 +30,6 @@ module ofdr_top (
     output wire        reg_ack,
     output wire [31:0] reg_rdata
 );
-
-    // The partitions are hardened at their default TAPS, and the tracker must use the same value.
-    localparam TAPS = 4;
 
     // CORE RESET
     wire core_rst_n;

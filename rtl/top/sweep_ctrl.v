@@ -502,16 +502,19 @@ module sweep_ctrl (
         end
     end
 
+    // Every gate is open while the core reset is held, so the flops behind it also
+    // take their reset values on a clock edge. A simulator triggers the asynchronous
+    // reset on its falling edge, and a reset that is low from time zero has none.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             front_tail <= 4'd0;
             jones_tail <= 4'd0;
             result_tail <= 4'd0;
             feed_tail <= 16'd0;
-            front_gate_enable <= 1'b0;
-            jones_gate_enable <= 1'b0;
-            result_gate_enable <= 1'b0;
-            feed_gate_enable <= 4'd0;
+            front_gate_enable <= 1'b1;
+            jones_gate_enable <= 1'b1;
+            result_gate_enable <= 1'b1;
+            feed_gate_enable <= 4'b1111;
             engine_busy <= 1'b0;
             jones_running <= 1'b0;
         end else begin
