@@ -25,6 +25,8 @@ rename sdc_set_timing_derate set_timing_derate
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/$design.$corner.lib
 
+# Each layer that the partition uses is obstructed whole: the database is not routed
+# yet, and the top must not route over the partition through its empty tracks.
 if {$corner eq "slow"} {
-    write_abstract_lef $build_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

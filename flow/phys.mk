@@ -62,7 +62,7 @@ $(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place.hash
 	$(call run_stage,flow/place_chan.tcl,$(CHAN_DIR)/4_place)
 	$(call check_constraint_matches,$(CHAN_DIR)/4_place)
 	@cat $(CHAN_DIR)/4_place.rpt
-	@grep -A8 'Final congestion report' $(CHAN_DIR)/4_place.log | grep '^Total'
+	@grep '^Total ' $(CHAN_DIR)/4_place.log | tail -1
 
 $(CHAN_DIR)/4_place.png: $(CHAN_DIR)/4_place.odb
 	$(call save_image,$<,$@)
@@ -109,7 +109,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call run_stage,flow/place_top.tcl,$(TOP_DIR)/4_place)
 	$(call check_constraint_matches,$(TOP_DIR)/4_place)
 	@cat $(TOP_DIR)/4_place.rpt
-	@grep -A9 'Final congestion report' $(TOP_DIR)/4_place.log | grep '^Total'
+	@grep '^Total ' $(TOP_DIR)/4_place.log | tail -1
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb
 	$(call save_image,$<,$@,$(CHAN_DIR)/ofdr_chan.lef)
