@@ -46,10 +46,10 @@ CHAN_DIR := $(BUILD)/ofdr_chan
 synth-chan: $(CHAN_DIR)/synth.v
 
 $(CHAN_DIR)/synth.hash: FORCE
-	$(call stamp,$@,$(RTL_FILES) flow/synth_chan.tcl $(SYNTH_SCRIPTS),ofdr_chan TAPS=$(TAPS) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE_CELLS) $(CLOCK_PERIOD_NS) $(shell $(YOSYS) -V))
+	$(call stamp,$@,$(RTL_LIB_FILES) $(RTL_CHAN_FILES) flow/synth_chan.tcl $(SYNTH_SCRIPTS),ofdr_chan TAPS=$(TAPS) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE_CELLS) $(CLOCK_PERIOD_NS) $(shell $(YOSYS) -V))
 
 $(CHAN_DIR)/synth.v: $(CHAN_DIR)/synth.hash
-	$(SYNTH_ENV) SYNTH_TOP=ofdr_chan TAPS=$(TAPS) \
+	$(SYNTH_ENV) RTL_FILES='$(RTL_LIB_FILES) $(RTL_CHAN_FILES)' SYNTH_TOP=ofdr_chan TAPS=$(TAPS) \
 		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth_chan.tcl > /dev/null \
 		|| { grep -B2 -A4 -i 'error' $(@D)/synth.log | tail -30; exit 1; }
 	@python3 scripts/cell_count.py $(@D)/synth_stat.txt | tee $(@D)/cells.txt
@@ -75,7 +75,7 @@ include flow/phys.mk
 
 # CHECKS
 
-CI_STEPS := lock model design-top design-chan bench-top bench-chan global-place-chan \
+CI_STEPS := lock model design-top design-chan bench-top bench-chan mutants global-place-chan \
 	early-chan early-top floorplan-check
 
 ci:
