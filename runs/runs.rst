@@ -1,0 +1,79 @@
+Runs
+====
+
+All runs are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.22 ns setup
+uncertainty, 4 threads. Placement figures use ideal clocks and placement parasitics.
+Hold is not judged before the clock tree, and no run has reached detailed routing, so
+the DRC column is empty. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - change
+     - stage reached
+     - cells
+     - area (um2)
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+   * - chan-p1
+     - ofdr_chan
+     - first netlist, 54% start utilization
+     - global route
+     - 28,463
+     - 343,319
+     - -5.846
+     - -1,687.2
+     - not run
+     - 703
+     - not run
+   * - chan-p2
+     - ofdr_chan
+     - reset and scan-enable fanout buffered, interpolator band 0.4 of the logic
+     - global route
+     - 27,266
+     - 345,000
+     - -1.091
+     - -51.7
+     - not run
+     - 2,158
+     - not run
+   * - chan-p3
+     - ofdr_chan
+     - bands sized from flop area (interpolator 1/3)
+     - global route
+     - 27,266
+     - 344,838
+     - -1.803
+     - -148.9
+     - not run
+     - 1,216
+     - not run
+   * - top-p1
+     - ofdr_top
+     - arm 658 um at 60%
+     - global route
+     - 50,842
+     - 794,096
+     - -3.122
+     - -859.5
+     - not run
+     - 224,999
+     - not run
+   * - top-p2
+     - ofdr_top
+     - trial: arm 851 um at 45%
+     - global route
+     - 50,699
+     - 791,000
+     - -3.55
+     - -983
+     - not run
+     - 77,619
+     - not run
+
+Records of the runs that decided something follow in the files beside this one.
