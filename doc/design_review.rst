@@ -22,31 +22,31 @@ that test or run has been done.
      - high
      - vertical TopMetal1 straps over the arm and both channels
      - top power-grid stage; signoff grid and ir
-     - open
+     - grid built in the top power-grid stage (top-p1); signoff grid and ir not run
    * - R2
      - idle gating stopped ``adc_if``, so pair 0 of the next sweep was lost
      - high
      - west port registers, strobe detection and tracker phase register on the free clock; unit gates open from the registered strobe
      - bench ``test=idle``
-     - open
+     - passes on RTL
    * - R3
      - an extra ``adc_sweep`` in state 1 left state-0 spectra held forever
      - high
      - an aborted or dropped sweep releases its spectra and re-arms capture
      - bench ``test=malformed``
-     - open
+     - passes on RTL
    * - R4
      - a read acknowledged just before ``rst_n`` reached ``reg_ack`` during core reset
      - high
      - ``rst_n`` also clears the acknowledge synchronizer and ``reg_ack``
      - bench ``test=core_reset``
-     - open
+     - passes on RTL
    * - R5
      - one shift on both T and D changed the eigenvalues (diag(4,1) gave 0 dB)
      - high
      - T shifts by s and D by 2s
      - model cases diag(4,1) and diag(1,-1); bench sweep with those segments
-     - open
+     - model cases and bench sweep 4 pass on RTL
    * - R6
      - SRAM inputs miss hold by up to 0.75 ns from a flop at the macro
      - medium
@@ -58,19 +58,19 @@ that test or run has been done.
      - medium
      - such a pair takes two cycles
      - bank-port assertion in the FFT unit bench; spectra against the model
-     - open
+     - passes (FFT unit bench, 3,071 cycles)
    * - R8
      - nothing held a record to 1,024 positions
      - medium
      - record rule with a start after pair ``TAPS/2-1`` and a short-record abort
      - bench ``test=malformed`` (short and jumping phase)
-     - open
+     - passes on RTL
    * - R9
      - retardance pi wrapped to -pi in a signed field
      - medium
      - unsigned field
      - bench sweep with a half-wave segment
-     - open
+     - passes on RTL (code 32747 for a segment whose exact value is 32768, from bin quantization)
    * - R10
      - 4.0 ns insertion against the neighbours' 5.1 ns made outputs change early
      - medium
@@ -88,40 +88,51 @@ that test or run has been done.
      - medium
      - 17 um2 a cell, 20 um halos, about 1,000 x 860 um, resized from the scan netlist
      - utilization script on the partition floorplan
-     - open
+     - 54.2% on chan-p3
    * - R13
      - ``reg_rst_n`` cleared address and data while the core took the request
      - medium
      - ``reg_rst_n`` clears only the request flag
      - bench ``test=reg_reset``
-     - open
+     - passes on RTL
    * - R14
      - a core reset mid-stream joined a partial sweep to the next one
      - medium
      - ``res_first`` marks segment 0
      - bench ``test=core_reset``
-     - open
+     - passes on RTL
    * - S1
      - state 1's record starts d grid steps after state 0's; the ramp adds 2 pi d/1024 of false retardance per segment
      - high
      - one grid across both states; ``jones`` rotates state-1 bins by -2 pi d n/1024
      - model identity case; bench sweep with a different d
-     - open
+     - model identity case passes with a flat window; see the note below
    * - S2
      - an abort during the state-0 FFT left a stale spectrum that was paired with the next sweep
      - high
      - ``ctl_abort`` cancels a running or waiting FFT and its record
      - bench ``test=malformed`` (extra ``adc_sweep`` at cycle 11,000); partition bench abort during FFT
-     - open
+     - passes on RTL
    * - S3
      - a record whose last position needs samples past the block counted as complete
      - medium
      - eligible intervals end at local pair ``1024 - TAPS/2``
      - tracker unit bench; bench short-record sweep
-     - open
+     - tracker unit bench passes; bench short-record sweep passes
    * - S4
      - disabling mid-sweep let the window change under a running capture
      - medium
      - a running sweep finishes; window access refused and flagged until capture ends; ``STATUS``\[3]
      - bench ``test=regs``
-     - open
+     - passes on RTL (bench and top unit bench)
+
+The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
+neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
+fibre without birefringence still reads about 2 pi d/1024 next to a single reflector,
+and a Rayleigh section reads a median of about 850 codes (0.08 rad) against about 1,100
+without the rotation. Removing the rest needs records that start on the same grid phase;
+this is a known weakness of the present plan.
+
+"Passes on RTL" means the named bench run passes under the sign-off command's bench
+check. No gate-level run has been made. The top's mutant check shows that the RTL as
+Yosys reads it fails the bench, so results on a synthesized top are not yet trusted.
