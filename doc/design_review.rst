@@ -58,7 +58,7 @@ that test or run has been done.
      - medium
      - such a pair takes two cycles
      - bank-port assertion in the FFT unit bench; spectra against the model
-     - passes (FFT unit bench, 3,071 cycles)
+     - passes (FFT unit bench, 3,091 cycles)
    * - R8
      - nothing held a record to 1,024 positions
      - medium

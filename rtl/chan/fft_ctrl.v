@@ -33,8 +33,8 @@ module fft_ctrl (
 
     // Idle cycles between the last read of one phase and the first read of the next.
     // A read must reach the bank after the last write of the previous phase.
-    localparam [2:0] LOAD_GAP = 3'd2;   // load write 3 cycles after its capture read
-    localparam [2:0] PASS_GAP = 3'd7;   // bank write 8 cycles after its read
+    localparam [3:0] LOAD_GAP = 4'd2;   // load write 3 cycles after its capture read
+    localparam [3:0] PASS_GAP = 4'd9;   // bank write 10 cycles after its read
 
     // Write control word, carried from the read to the write stage
     localparam CONTROL_WIDTH = 24;
@@ -52,7 +52,7 @@ module fft_ctrl (
     reg [3:0] pass;               // 0 to 8, then 9 for the split
     reg [7:0] count;              // capture word, butterfly or split pair
     reg       second_slot;        // second read of a same-bank split pair
-    reg [2:0] gap_count;
+    reg [3:0] gap_count;
     reg       busy_reg;
     reg       done_reg;
     reg       loaded_reg;
@@ -142,13 +142,13 @@ module fft_ctrl (
             pass <= 4'd0;
             count <= 8'd0;
             second_slot <= 1'b0;
-            gap_count <= 3'd0;
+            gap_count <= 4'd0;
         end else if (cancel) begin
             state <= STATE_IDLE;
             pass <= 4'd0;
             count <= 8'd0;
             second_slot <= 1'b0;
-            gap_count <= 3'd0;
+            gap_count <= 4'd0;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -167,8 +167,8 @@ module fft_ctrl (
                     end
                 end
                 STATE_GAP: begin
-                    gap_count <= gap_count - 3'd1;
-                    if (gap_count == 3'd0)
+                    gap_count <= gap_count - 4'd1;
+                    if (gap_count == 4'd0)
                         state <= STATE_RUN;
                 end
                 default: begin
@@ -280,6 +280,8 @@ module fft_ctrl (
     reg [CONTROL_WIDTH-1:0] control_5;
     reg [CONTROL_WIDTH-1:0] control_6;
     reg [CONTROL_WIDTH-1:0] control_7;
+    reg [CONTROL_WIDTH-1:0] control_8;
+    reg [CONTROL_WIDTH-1:0] control_9;
     reg [8:0] twiddle_0;
     reg [8:0] twiddle_1;
     reg [8:0] twiddle_2;
@@ -298,6 +300,8 @@ module fft_ctrl (
             control_5 <= {CONTROL_WIDTH{1'b0}};
             control_6 <= {CONTROL_WIDTH{1'b0}};
             control_7 <= {CONTROL_WIDTH{1'b0}};
+            control_8 <= {CONTROL_WIDTH{1'b0}};
+            control_9 <= {CONTROL_WIDTH{1'b0}};
         end else if (cancel) begin
             control_0 <= {CONTROL_WIDTH{1'b0}};
             control_1 <= {CONTROL_WIDTH{1'b0}};
@@ -307,6 +311,8 @@ module fft_ctrl (
             control_5 <= {CONTROL_WIDTH{1'b0}};
             control_6 <= {CONTROL_WIDTH{1'b0}};
             control_7 <= {CONTROL_WIDTH{1'b0}};
+            control_8 <= {CONTROL_WIDTH{1'b0}};
+            control_9 <= {CONTROL_WIDTH{1'b0}};
         end else begin
             control_0 <= issue_control;
             control_1 <= control_0;
@@ -316,6 +322,8 @@ module fft_ctrl (
             control_5 <= control_4;
             control_6 <= control_5;
             control_7 <= control_6;
+            control_8 <= control_7;
+            control_9 <= control_8;
         end
     end
 
@@ -439,14 +447,14 @@ module fft_ctrl (
     );
 
     // WRITE SELECT
-    wire [31:0] result_first = control_7[ENDS] ? split_zero
-                             : control_7[SPLIT] ? result_k : result_a;
-    wire [31:0] result_second = control_7[ENDS] ? split_half
-                              : control_7[SPLIT] ? result_m : result_k;
+    wire [31:0] result_first = control_9[ENDS] ? split_zero
+                             : control_9[SPLIT] ? result_k : result_a;
+    wire [31:0] result_second = control_9[ENDS] ? split_half
+                              : control_9[SPLIT] ? result_m : result_k;
     reg  [31:0] result_hold;
-    wire [31:0] result_a_side = control_7[FROM_HOLD] ? result_hold : result_first;
-    wire        write_a_7 = control_7[VALID] && control_7[WRITE_A];
-    wire        write_b_7 = control_7[VALID] && control_7[WRITE_B];
+    wire [31:0] result_a_side = control_9[FROM_HOLD] ? result_hold : result_first;
+    wire        write_a_9 = control_9[VALID] && control_9[WRITE_A];
+    wire        write_b_9 = control_9[VALID] && control_9[WRITE_B];
 
     // Load words: z[2w] goes to bank parity(w), z[2w+1] to the other, both at word w
     wire        load_swap = ^load_word_2;
@@ -490,13 +498,13 @@ module fft_ctrl (
             bank1_write_data <= load_swap ? load_even : load_odd;
             last_write <= 1'b0;
         end else begin
-            bank0_write <= control_7[BANK_A] ? write_b_7 : write_a_7;
-            bank1_write <= control_7[BANK_A] ? write_a_7 : write_b_7;
-            bank0_write_address <= control_7[15:8];
-            bank1_write_address <= control_7[7:0];
-            bank0_write_data <= control_7[BANK_A] ? result_second : result_a_side;
-            bank1_write_data <= control_7[BANK_A] ? result_a_side : result_second;
-            last_write <= control_7[VALID] && control_7[LAST];
+            bank0_write <= control_9[BANK_A] ? write_b_9 : write_a_9;
+            bank1_write <= control_9[BANK_A] ? write_a_9 : write_b_9;
+            bank0_write_address <= control_9[15:8];
+            bank1_write_address <= control_9[7:0];
+            bank0_write_data <= control_9[BANK_A] ? result_second : result_a_side;
+            bank1_write_data <= control_9[BANK_A] ? result_a_side : result_second;
+            last_write <= control_9[VALID] && control_9[LAST];
         end
     end
 

@@ -2,6 +2,8 @@
 
 module tb_multiply_add;
 
+    reg         clk = 1'b0;
+    reg         rst_n = 1'b0;
     reg  [16:0] first_data;
     reg  [14:0] first_coefficient;
     reg  [16:0] second_data;
@@ -9,7 +11,10 @@ module tb_multiply_add;
     wire [33:0] sum;
     wire [33:0] carry;
 
+    always #5 clk = ~clk;
+
     multiply_add u_multiply_add (
+        .clk(clk), .rst_n(rst_n),
         .first_data(first_data), .first_coefficient(first_coefficient),
         .second_data(second_data), .second_coefficient(second_coefficient),
         .sum(sum), .carry(carry)
@@ -18,6 +23,8 @@ module tb_multiply_add;
     integer errors = 0;
     integer trial;
     longint expected;
+    longint expected_1;
+    longint expected_2;
     reg [33:0] total;
 
     // Data spans -65535 to 65535 in the butterfly, coefficients 0 to 32767
@@ -40,8 +47,24 @@ module tb_multiply_add;
         endcase
     endfunction
 
+    // The sum and carry follow their operands by two clock edges
     initial begin
-        for (trial = 0; trial < 200000; trial = trial + 1) begin
+        first_data = 17'd0;
+        second_data = 17'd0;
+        first_coefficient = 15'd0;
+        second_coefficient = 15'd0;
+        expected_1 = 0;
+        expected_2 = 0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        for (trial = 0; trial < 200002; trial = trial + 1) begin
+            @(negedge clk);
+            total = sum + carry;
+            if (trial >= 2 && total !== expected_2[33:0]) begin
+                if (errors < 10)
+                    $display("ERROR trial %0d: %h expected %h", trial - 2, total, expected_2[33:0]);
+                errors = errors + 1;
+            end
             first_data = pick_data($urandom);
             second_data = pick_data($urandom);
             first_coefficient = pick_coefficient($urandom);
@@ -50,15 +73,9 @@ module tb_multiply_add;
                 first_data = 17'h10001;
             if (second_data == 17'h10000)
                 second_data = 17'h10001;
-            #1;
             expected = $signed(first_data) * longint'(first_coefficient) + $signed(second_data) * longint'(second_coefficient);
-            total = sum + carry;
-            if (total !== expected[33:0]) begin
-                if (errors < 10)
-                    $display("ERROR %0d * %0d + %0d * %0d: %h expected %h", $signed(first_data), first_coefficient,
-                             $signed(second_data), second_coefficient, total, expected[33:0]);
-                errors = errors + 1;
-            end
+            expected_2 = expected_1;
+            expected_1 = expected;
         end
         if (errors == 0)
             $display("PASS multiply_add");
