@@ -72,6 +72,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 # PHYSICAL STAGES
 
 include flow/phys.mk
+include flow/checks.mk
 
 # CHECKS
 
@@ -120,6 +121,7 @@ ci-floorplan-check: global-place-chan
 signoff: place-chan place-top
 	$(SIGNOFF_RUN) signoff/ofdr_chan.toml
 	$(SIGNOFF_RUN) signoff/ofdr_top.toml
+	$(MAKE) --no-print-directory check-own
 
 # MODEL
 

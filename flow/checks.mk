@@ -1,0 +1,61 @@
+# OWN CHECKS
+# What signoff does not measure. Each target fails when its inputs are missing.
+
+.PHONY: check-own check-fourstate check-scan check-utilization check-hold-buffers \
+	check-clocks check-flat-timing check-idle-power check-ir
+
+CHECK_CHAN_DIR ?= build/ofdr_chan
+CHECK_TOP_DIR  ?= build/ofdr_top
+SIGNOFF_OUT    ?= build/signoff
+
+# The placed databases carry the chains until the routed ones exist.
+SCAN_CHAN_ODB ?= $(CHECK_CHAN_DIR)/4_place.odb
+SCAN_TOP_ODB  ?= $(CHECK_TOP_DIR)/4_place.odb
+START_CHAN_ODB ?= $(CHECK_CHAN_DIR)/2_floorplan.odb
+CHANNEL_TOP_ODB ?= $(CHECK_TOP_DIR)/4_place.odb
+FINAL_CHAN_ODB ?= $(CHECK_CHAN_DIR)/final.odb
+FINAL_TOP_ODB  ?= $(CHECK_TOP_DIR)/final.odb
+
+# Sign-off's netlists and parasitics; {corner} is slow, fast or typical.
+FINAL_CHAN_NETLIST ?= $(SIGNOFF_OUT)/ofdr_chan/layout/final.v
+FINAL_TOP_NETLIST  ?= $(SIGNOFF_OUT)/ofdr_top/layout/final.v
+FINAL_CHAN_SPEF    ?= $(SIGNOFF_OUT)/ofdr_chan/parasitics/{corner}.spef
+FINAL_TOP_SPEF     ?= $(SIGNOFF_OUT)/ofdr_top/parasitics/{corner}.spef
+
+OWN_CHECKS := fourstate scan utilization hold-buffers clocks flat-timing idle-power ir
+
+check-own:
+	@pass=0; fail=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check; then pass=$$((pass + 1)); \
+		else fail=$$((fail + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+check-fourstate:
+	scripts/fourstate_sim
+
+check-scan:
+	scripts/scan_shift $(SCAN_CHAN_ODB) $(SCAN_TOP_ODB)
+
+check-utilization:
+	scripts/utilization $(START_CHAN_ODB) $(CHANNEL_TOP_ODB)
+
+check-hold-buffers:
+	scripts/hold_buffers $(FINAL_CHAN_ODB) $(FINAL_TOP_ODB)
+
+check-clocks:
+	scripts/clock_report $(FINAL_TOP_ODB) $(FINAL_CHAN_ODB) \
+		$(subst {corner},slow,$(FINAL_TOP_SPEF)) $(subst {corner},slow,$(FINAL_CHAN_SPEF))
+
+check-flat-timing:
+	scripts/flat_timing $(FINAL_TOP_NETLIST) '$(FINAL_TOP_SPEF)' $(FINAL_CHAN_NETLIST) '$(FINAL_CHAN_SPEF)'
+
+check-idle-power:
+	scripts/idle_power $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
+		$(subst {corner},typical,$(FINAL_TOP_SPEF)) $(subst {corner},typical,$(FINAL_CHAN_SPEF))
+
+check-ir:
+	scripts/ir_sum $(SIGNOFF_OUT)/ofdr_chan/report.json $(SIGNOFF_OUT)/ofdr_top/report.json

@@ -1,0 +1,54 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+if {[catch {
+    set inputs [list $cell_lib($corner) constraints/ofdr_top_$mode.sdc]
+    foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF} {
+        lappend inputs $::env($name)
+    }
+    foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+        lappend inputs $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+    }
+    foreach path $inputs {
+        if {![file exists $path]} {
+            error "missing $path"
+        }
+    }
+
+    # LINK BOTH LEVELS
+    foreach lib [concat [lindex $inputs 0] [lrange $inputs 6 end]] {
+        read_liberty $lib
+    }
+    read_verilog $::env(FLAT_PARTITION_NETLIST)
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design ofdr_top
+    set partitions [get_cells -filter "ref_name == ofdr_chan" *]
+    if {[llength $partitions] != 4} {
+        error "expected 4 partitions in the top netlist, found [llength $partitions]"
+    }
+
+    # PARASITICS
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach partition $partitions {
+        read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
+    }
+
+    read_sdc constraints/ofdr_top_$mode.sdc
+    set_propagated_clock [all_clocks]
+
+    # SLACK
+    foreach {check limit} {setup max hold min} {
+        set wns [worst_slack -$limit]
+        set tns [total_negative_slack -$limit]
+        puts [format "RESULT %s %s %s wns %.3f tns %.3f" $mode $corner $check $wns $tns]
+    }
+} message]} {
+    puts "FAIL  $message"
+    exit 1
+}
+puts "flat_timing: done"

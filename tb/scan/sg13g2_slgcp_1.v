@@ -1,0 +1,12 @@
+// Clock gate model for netlist simulation with cell models read from Liberty, which leave it out.
+module sg13g2_slgcp_1 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
+
+reg enable;
+
+always @(CLK or GATE or SCE)
+    if (!CLK)
+        enable <= GATE | SCE;
+
+assign GCLK = CLK & enable;
+
+endmodule
