@@ -121,13 +121,16 @@ module eigen (
   reg [5:0] bits_t;
   reg [5:0] bits_dm;
 
+  wire [5:0] bits_t_next = magnitude_bits({{7{frame_t_re[34]}}, frame_t_re}, {{7{frame_t_im[34]}}, frame_t_im});
+  wire [5:0] bits_dm_next = magnitude_bits({{5{frame_dm_re[36]}}, frame_dm_re}, {{5{frame_dm_im[36]}}, frame_dm_im});
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bits_t <= 6'd0;
       bits_dm <= 6'd0;
     end else if (phase == 3'd0) begin
-      bits_t <= magnitude_bits({{7{frame_t_re[34]}}, frame_t_re}, {{7{frame_t_im[34]}}, frame_t_im});
-      bits_dm <= magnitude_bits({{5{frame_dm_re[36]}}, frame_dm_re}, {{5{frame_dm_im[36]}}, frame_dm_im});
+      bits_t <= bits_t_next;
+      bits_dm <= bits_dm_next;
     end
   end
 
@@ -449,15 +452,19 @@ module eigen (
 
   // Constant factors are multiplied here rather than in a pipelined_multiplier, whose
   // operand registers would hide the constant from synthesis.
-  reg [17:0] root_operand;
+  // The constant is taken in two bytes, so each cycle holds one narrow product or their sum.
+  reg [26:0] root_low;
+  reg [26:0] root_high;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      root_operand <= 18'd0;
+      root_low <= 27'd0;
+      root_high <= 27'd0;
       root_product <= 35'sd0;
     end else begin
-      root_operand <= root;
-      root_product <= $signed({1'b0, root_operand}) * ROOT_GAIN;
+      root_low <= {9'd0, root} * {19'd0, ROOT_GAIN[7:0]};
+      root_high <= {9'd0, root} * {19'd0, ROOT_GAIN[15:8]};
+      root_product <= $signed({8'd0, root_low}) + $signed({root_high, 8'd0});
     end
   end
 
@@ -558,15 +565,19 @@ module eigen (
       ratio_magnitude <= ratio[21] ? -ratio : ratio;
   end
 
-  reg signed [21:0] pdl_operand;
+  reg signed [30:0] pdl_low;
+  reg signed [30:0] pdl_high;
+  wire signed [30:0] ratio_wide = {{9{ratio_magnitude[21]}}, ratio_magnitude};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pdl_operand <= 22'sd0;
+      pdl_low <= 31'sd0;
+      pdl_high <= 31'sd0;
       pdl_product <= 38'sd0;
     end else begin
-      pdl_operand <= ratio_magnitude;
-      pdl_product <= pdl_operand * PDL_SCALE;
+      pdl_low <= ratio_wide * $signed({23'd0, PDL_SCALE[7:0]});
+      pdl_high <= ratio_wide * $signed({{23{PDL_SCALE[15]}}, PDL_SCALE[15:8]});
+      pdl_product <= {{7{pdl_low[30]}}, pdl_low} + {pdl_high[29:0], 8'd0};
     end
   end
 

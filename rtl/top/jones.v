@@ -54,6 +54,7 @@ module jones (
   reg [9:0] angle;                                    // d * n mod 1024 of the addressed bin
 
   wire [2:0] phase = count[2:0];
+  wire [2:0] phase_next = phase + 3'd1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,10 +87,13 @@ module jones (
 
   assign busy = running | seg_valid;
 
-  // TWIDDLE, CYCLES 3 TO 5
-  // W(t) takes two quarter-table reads, the real part in cycle 3 and the imaginary part in cycle 4.
-  reg [8:0] table_index;
+  // TWIDDLE, CYCLES 2 TO 5
+  // W(t) takes two quarter-table reads, the real part in cycle 3 and the imaginary part in
+  // cycle 4. Each table index is formed and registered a cycle ahead of its read.
+  reg [8:0] index_next;
   reg negate_next;
+  reg [8:0] table_index;
+  reg negate_index;
   wire [9:0] angle_to_256 = 10'd256 - angle;
   wire [9:0] angle_to_512 = 10'd512 - angle;
   wire [9:0] angle_to_768 = 10'd768 - angle;
@@ -101,32 +105,32 @@ module jones (
   wire [15:0] table_value;
 
   always @(*) begin
-    if (phase == 3'd3) begin
+    if (phase_next == 3'd3) begin
       if (angle <= 10'd256) begin
-        table_index = angle[8:0];
+        index_next = angle[8:0];
         negate_next = 1'b0;
       end else if (angle <= 10'd512) begin
-        table_index = angle_to_512[8:0];
+        index_next = angle_to_512[8:0];
         negate_next = 1'b1;
       end else if (angle <= 10'd768) begin
-        table_index = angle_from_512[8:0];
+        index_next = angle_from_512[8:0];
         negate_next = 1'b1;
       end else begin
-        table_index = angle_to_1024[8:0];
+        index_next = angle_to_1024[8:0];
         negate_next = 1'b0;
       end
     end else begin
       if (angle <= 10'd256) begin
-        table_index = angle_to_256[8:0];
+        index_next = angle_to_256[8:0];
         negate_next = 1'b1;
       end else if (angle <= 10'd512) begin
-        table_index = angle_from_256[8:0];
+        index_next = angle_from_256[8:0];
         negate_next = 1'b1;
       end else if (angle <= 10'd768) begin
-        table_index = angle_to_768[8:0];
+        index_next = angle_to_768[8:0];
         negate_next = 1'b0;
       end else begin
-        table_index = angle_from_768[8:0];
+        index_next = angle_from_768[8:0];
         negate_next = 1'b0;
       end
     end
@@ -144,11 +148,15 @@ module jones (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      table_index <= 9'd0;
+      negate_index <= 1'b0;
       negate_value <= 1'b0;
       twiddle_re <= 16'sd0;
       twiddle_im <= 16'sd0;
     end else begin
-      negate_value <= negate_next;
+      table_index <= index_next;
+      negate_index <= negate_next;
+      negate_value <= negate_index;
       if (phase == 3'd4)
         twiddle_re <= twiddle_signed;
       if (phase == 3'd5)
@@ -156,7 +164,7 @@ module jones (
     end
   end
 
-  // ROTATION OF X2 AND X3, OPERANDS IN CYCLES 5 TO 12, PRODUCTS IN CYCLES 8 TO 15
+  // ROTATION OF X2 AND X3, OPERANDS IN CYCLES 5 TO 12, PRODUCTS IN CYCLES 8 TO 15, ELEMENTS IN CYCLES 10 TO 16
   wire signed [15:0] x2_re = spectrum2[31:16];
   wire signed [15:0] x2_im = spectrum2[15:0];
   wire signed [15:0] x3_re = spectrum3[31:16];
@@ -208,7 +216,7 @@ module jones (
     end
   end
 
-  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_rotate (
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_rotate (
       .clk(clk),
       .rst_n(rst_n),
       .a(rotate_a),
@@ -221,7 +229,8 @@ module jones (
   wire rotate_subtract = ~phase[1];
   wire signed [33:0] rotate_addend = {{2{rotate_product[31]}}, rotate_product} ^ {34{rotate_subtract}};
   wire signed [33:0] rotate_total = rotate_sum + rotate_addend + {33'd0, rotate_subtract};
-  wire signed [18:0] rotate_scaled = rotate_total[33:15];
+  // The rounded sum is registered before saturation, so each element lands one cycle after its last product.
+  reg signed [18:0] rotate_scaled;
   wire signed [15:0] rotate_rounded = (rotate_scaled > 19'sd32767) ? 16'sd32767
                                     : (rotate_scaled < -19'sd32768) ? -16'sd32768
                                     : rotate_scaled[15:0];
@@ -236,6 +245,7 @@ module jones (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate_sum <= 34'sd0;
+      rotate_scaled <= 19'sd0;
       m12_re <= 16'sd0;
       m12_im <= 16'sd0;
       m22_re <= 16'sd0;
@@ -245,13 +255,14 @@ module jones (
     end else begin
       if (!phase[0])
         rotate_sum <= rotate_product + 34'sd16384;
-      if (phase == 3'd1)
+      rotate_scaled <= rotate_total[33:15];
+      if (phase == 3'd2)
         m12_re <= rotate_rounded;
-      if (phase == 3'd3)
+      if (phase == 3'd4)
         m12_im <= rotate_rounded;
-      if (phase == 3'd5)
+      if (phase == 3'd6)
         m22_re <= rotate_rounded;
-      if (phase == 3'd7)
+      if (phase == 3'd0)
         m22_im <= rotate_rounded;
       if (phase == 3'd4) begin
         m11_copy <= spectrum0;
@@ -287,9 +298,10 @@ module jones (
   end
 
   // DETERMINANT AND TRACE, OPERANDS IN CYCLES 18 TO 25, PRODUCTS IN CYCLES 20 TO 27
-  // The operands go straight into the multipliers' own registers. The three multipliers
+  // The operands are registered a cycle ahead, from phase_next. The three multipliers
   // take the same element of M(n) in every phase; the determinant pairs it with M(n) and
-  // the trace with B.
+  // the trace with B. The operands of cycle 18 are formed in cycle 17, while the matrices
+  // still hold the previous bin, so they come from the sources that the matrices load.
   reg signed [15:0] element_a;
   reg signed [15:0] det_b;
   reg signed [15:0] trace_re_b;
@@ -298,71 +310,77 @@ module jones (
   wire signed [31:0] trace_re_product;
   wire signed [31:0] trace_im_product;
 
-  always @(*) begin
-    case (phase)
-      3'd2: begin
-        element_a = a11_re;
-        det_b = a22_re;
-        trace_re_b = b22_re;
-        trace_im_b = b22_im;
-      end
-      3'd3: begin
-        element_a = a11_im;
-        det_b = a22_im;
-        trace_re_b = b22_im;
-        trace_im_b = b22_re;
-      end
-      3'd4: begin
-        element_a = a12_re;
-        det_b = a21_re;
-        trace_re_b = b21_re;
-        trace_im_b = b21_im;
-      end
-      3'd5: begin
-        element_a = a12_im;
-        det_b = a21_im;
-        trace_re_b = b21_im;
-        trace_im_b = b21_re;
-      end
-      3'd6: begin
-        element_a = a21_re;
-        det_b = a12_im;
-        trace_re_b = b12_re;
-        trace_im_b = b12_im;
-      end
-      3'd7: begin
-        element_a = a21_im;
-        det_b = a12_re;
-        trace_re_b = b12_im;
-        trace_im_b = b12_re;
-      end
-      3'd0: begin
-        element_a = a22_re;
-        det_b = a11_im;
-        trace_re_b = b11_re;
-        trace_im_b = b11_im;
-      end
-      default: begin
-        element_a = a22_im;
-        det_b = a11_re;
-        trace_re_b = b11_im;
-        trace_im_b = b11_re;
-      end
-    endcase
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element_a <= 16'sd0;
+      det_b <= 16'sd0;
+      trace_re_b <= 16'sd0;
+      trace_im_b <= 16'sd0;
+    end else begin
+      case (phase_next)
+        3'd2: begin
+          element_a <= m11_copy[31:16];
+          det_b <= m22_re;
+          trace_re_b <= a22_re;
+          trace_im_b <= a22_im;
+        end
+        3'd3: begin
+          element_a <= a11_im;
+          det_b <= a22_im;
+          trace_re_b <= b22_im;
+          trace_im_b <= b22_re;
+        end
+        3'd4: begin
+          element_a <= a12_re;
+          det_b <= a21_re;
+          trace_re_b <= b21_re;
+          trace_im_b <= b21_im;
+        end
+        3'd5: begin
+          element_a <= a12_im;
+          det_b <= a21_im;
+          trace_re_b <= b21_im;
+          trace_im_b <= b21_re;
+        end
+        3'd6: begin
+          element_a <= a21_re;
+          det_b <= a12_im;
+          trace_re_b <= b12_re;
+          trace_im_b <= b12_im;
+        end
+        3'd7: begin
+          element_a <= a21_im;
+          det_b <= a12_re;
+          trace_re_b <= b12_im;
+          trace_im_b <= b12_re;
+        end
+        3'd0: begin
+          element_a <= a22_re;
+          det_b <= a11_im;
+          trace_re_b <= b11_re;
+          trace_im_b <= b11_im;
+        end
+        default: begin
+          element_a <= a22_im;
+          det_b <= a11_re;
+          trace_re_b <= b11_im;
+          trace_im_b <= b11_re;
+        end
+      endcase
+    end
   end
 
-  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_det (
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_det (
       .clk(clk), .rst_n(rst_n), .a(element_a), .b(det_b), .product(det_product));
 
-  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_trace_re (
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_trace_re (
       .clk(clk), .rst_n(rst_n), .a(element_a), .b(trace_re_b), .product(trace_re_product));
 
-  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_trace_im (
+  pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_trace_im (
       .clk(clk), .rst_n(rst_n), .a(element_a), .b(trace_im_b), .product(trace_im_product));
 
   // Product of operand phase p arrives in phase p + 2; signs by that arrival phase.
   // The controls are decoded one cycle early and registered, away from the adders.
-  wire [2:0] phase_next = phase + 3'd1;
   reg det_subtract_next;
   reg trace_re_subtract_next;
   reg trace_im_subtract_next;

@@ -93,6 +93,9 @@ module log2_unit (
   reg [8:0] slope_1;
   reg [7:0] step_1;
 
+  wire [11:0] base_next = base(fraction_0[11:8]);
+  wire [8:0] slope_next = slope(fraction_0[11:8]);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent_1 <= 5'd0;
@@ -101,8 +104,8 @@ module log2_unit (
       step_1 <= 8'd0;
     end else begin
       exponent_1 <= exponent_0;
-      base_1 <= base(fraction_0[11:8]);
-      slope_1 <= slope(fraction_0[11:8]);
+      base_1 <= base_next;
+      slope_1 <= slope_next;
       step_1 <= fraction_0[7:0];
     end
   end

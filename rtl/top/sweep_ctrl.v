@@ -252,8 +252,16 @@ module sweep_ctrl (
             end
         end
 
-        if (l_trk_valid & l_trk_d_valid)
-            n_d_store[10*event_tag +: 10] = l_trk_d;
+        // A constant slice per tag, because Yosys writes an indexed store as a
+        // select with a negative base, which Verilator reads as unknown.
+        if (l_trk_valid & l_trk_d_valid) begin
+            case (event_tag)
+                2'd0:    n_d_store[9:0] = l_trk_d;
+                2'd1:    n_d_store[19:10] = l_trk_d;
+                2'd2:    n_d_store[29:20] = l_trk_d;
+                default: n_d_store[39:30] = l_trk_d;
+            endcase
+        end
 
         if (l_trk_valid & l_trk_sweep_done) begin
             n_last_d_valid = 1'b1;
@@ -482,7 +490,6 @@ module sweep_ctrl (
     // The front gate opens from the registered strobe at the west pins, so the
     // gated units take the pair two stages before it reaches chan_feed.
     integer j;
-    integer k;
 
     reg [3:0] front_tail;
     reg [3:0] jones_tail;
@@ -491,6 +498,8 @@ module sweep_ctrl (
 
     wire front_work = wake_sweep | adc_sweep_start | l_sweep_start | l_running | cur_live | l_trk_busy | trk_busy;
     reg  [3:0] feed_work;
+    reg  [15:0] feed_tail_next;
+    reg  [3:0] feed_enable_next;
 
     always @* begin
         for (j = 0; j < 4; j = j + 1) begin
@@ -499,6 +508,9 @@ module sweep_ctrl (
                            capturing[j] | (queue_count[2*j +: 2] != 2'd0) | held[j] |
                            l_done[j] | l_ready[j] | l_error[j] | release_pending[j] |
                            arm[j] | abort[j] | release_spectrum[j] | pass_active;
+            feed_tail_next[4*j +: 4] = feed_work[j] ? 4'd15 :
+                                       ((feed_tail[4*j +: 4] != 4'd0) ? feed_tail[4*j +: 4] - 4'd1 : 4'd0);
+            feed_enable_next[j] = feed_work[j] | (feed_tail[4*j +: 4] != 4'd0);
         end
     end
 
@@ -521,14 +533,11 @@ module sweep_ctrl (
             front_tail <= front_work ? 4'd15 : ((front_tail != 4'd0) ? front_tail - 4'd1 : 4'd0);
             jones_tail <= pass_active ? 4'd7 : ((jones_tail != 4'd0) ? jones_tail - 4'd1 : 4'd0);
             result_tail <= (pass_active | result_busy) ? 4'd7 : ((result_tail != 4'd0) ? result_tail - 4'd1 : 4'd0);
-            for (k = 0; k < 4; k = k + 1)
-                feed_tail[4*k +: 4] <= feed_work[k] ? 4'd15 :
-                                       ((feed_tail[4*k +: 4] != 4'd0) ? feed_tail[4*k +: 4] - 4'd1 : 4'd0);
+            feed_tail <= feed_tail_next;
             front_gate_enable <= front_work | (front_tail != 4'd0) | window_active;
             jones_gate_enable <= pass_active | start_pass | (jones_tail != 4'd0);
             result_gate_enable <= pass_active | start_pass | result_busy | (result_tail != 4'd0);
-            for (k = 0; k < 4; k = k + 1)
-                feed_gate_enable[k] <= feed_work[k] | (feed_tail[4*k +: 4] != 4'd0);
+            feed_gate_enable <= feed_enable_next;
             engine_busy <= front_work | (front_tail != 4'd0);
             jones_running <= pass_active;
         end
