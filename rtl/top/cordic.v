@@ -81,7 +81,16 @@ module cordic (
       entry_live <= enter;
   end
 
-  wire loop_back = live_chain[STAGES] & ~second_chain[STAGES];
+  // The loop-back select is registered from the inputs of the last stage, so it leaves
+  // a flop directly for its wide fanout into the entry selects.
+  reg loop_back;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      loop_back <= 1'b0;
+    else
+      loop_back <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
+  end
 
   assign x_chain[0] = loop_back ? x_chain[STAGES] : entry_x;
   assign y_chain[0] = loop_back ? y_chain[STAGES] : entry_y;
@@ -101,6 +110,14 @@ module cordic (
       wire signed [19:0] x_shifted = second ? x >>> (i + STAGES) : x >>> i;
       wire signed [19:0] y_shifted = second ? y >>> (i + STAGES) : y >>> i;
       wire [17:0] angle = second ? atan(i + STAGES) : atan(i);
+      // Both directions are summed and the direction selects after the adders, because it
+      // is known late and drives every bit.
+      wire signed [19:0] x_counterclockwise = x - y_shifted;
+      wire signed [19:0] x_clockwise = x + y_shifted;
+      wire signed [19:0] y_counterclockwise = y + x_shifted;
+      wire signed [19:0] y_clockwise = y - x_shifted;
+      wire signed [17:0] z_counterclockwise = z - angle;
+      wire signed [17:0] z_clockwise = z + angle;
       reg signed [19:0] x_next;
       reg signed [19:0] y_next;
       reg signed [17:0] z_next;
@@ -117,9 +134,9 @@ module cordic (
           second_next <= 1'b0;
           live_next <= 1'b0;
         end else begin
-          x_next <= counterclockwise ? x - y_shifted : x + y_shifted;
-          y_next <= counterclockwise ? y + x_shifted : y - x_shifted;
-          z_next <= counterclockwise ? z - angle : z + angle;
+          x_next <= counterclockwise ? x_counterclockwise : x_clockwise;
+          y_next <= counterclockwise ? y_counterclockwise : y_clockwise;
+          z_next <= counterclockwise ? z_counterclockwise : z_clockwise;
           vectoring_next <= vectoring_chain[i];
           second_next <= second;
           live_next <= live_chain[i];

@@ -200,21 +200,34 @@ module eigen (
   // DISCRIMINANT, CYCLES 4 TO 10
   // One multiplier forms (T_re + T_im)(T_re - T_im) and then T_re T_im, each in two
   // halves of the second factor, low ten bits in cycles 5 and 7, the rest in 6 and 8.
+  // The half of the second factor is registered a cycle ahead, from the next value of
+  // square_b, to keep the half select out of the partial products.
   reg signed [20:0] square_a;
   reg signed [20:0] square_b;
-  wire signed [10:0] square_half = phase[0] ? {1'b0, square_b[9:0]} : square_b[20:10];
+  reg signed [20:0] square_b_next;
+  reg signed [10:0] square_half;
   wire signed [31:0] square_product;
+
+  always @(*) begin
+    square_b_next = square_b;
+    if (phase == 3'd4)
+      square_b_next = t_re - t_im;
+    else if (phase == 3'd6)
+      square_b_next = t_im;
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_a <= 21'sd0;
       square_b <= 21'sd0;
-    end else if (phase == 3'd4) begin
-      square_a <= t_re + t_im;
-      square_b <= t_re - t_im;
-    end else if (phase == 3'd6) begin
-      square_a <= t_re;
-      square_b <= t_im;
+      square_half <= 11'sd0;
+    end else begin
+      if (phase == 3'd4)
+        square_a <= t_re + t_im;
+      else if (phase == 3'd6)
+        square_a <= t_re;
+      square_b <= square_b_next;
+      square_half <= phase[0] ? square_b_next[20:10] : {1'b0, square_b_next[9:0]};
     end
   end
 

@@ -64,10 +64,15 @@ module isqrt (
   reg [17:0] lower_root;
   reg [2:0] lower_cycles;
 
-  wire [18:0] lower_remainder_start = start ? {8'd0, upper_remainder} : lower_remainder;
+  // Both differences are formed and start selects after them, because start has a wide
+  // fanout and arrives late.
   wire [17:0] lower_root_start = start ? {8'd0, upper_root} : lower_root;
-  wire [20:0] lower_widened = {lower_remainder_start, 2'b00};
-  wire [20:0] lower_difference = lower_widened - {1'b0, lower_root_start, 2'b01};
+  wire [20:0] handover_widened = {8'd0, upper_remainder, 2'b00};
+  wire [20:0] handover_difference = handover_widened - {9'd0, upper_root, 2'b01};
+  wire [20:0] running_widened = {lower_remainder, 2'b00};
+  wire [20:0] running_difference = running_widened - {1'b0, lower_root, 2'b01};
+  wire [20:0] lower_widened = start ? handover_widened : running_widened;
+  wire [20:0] lower_difference = start ? handover_difference : running_difference;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

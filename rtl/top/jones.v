@@ -522,6 +522,10 @@ module jones (
   reg signed [17:0] dm_im;
   reg signed [17:0] dm_previous_re;
   reg signed [17:0] dm_previous_im;
+  reg signed [17:0] dm_re_next;
+  reg signed [17:0] dm_im_next;
+  reg signed [17:0] dm_previous_re_next;
+  reg signed [17:0] dm_previous_im_next;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -531,44 +535,63 @@ module jones (
     end else begin
       if (phase == 3'd4)
         exponent <= (det_bits > 6'd17) ? det_excess[4:0] : 5'd0;
-      if (phase == 3'd6) begin
-        dm_re <= det_re_shifted[17:0];
-        dm_im <= det_im_shifted[17:0];
-      end
+      dm_re <= dm_re_next;
+      dm_im <= dm_im_next;
+    end
+  end
+
+  always @(*) begin
+    dm_re_next = dm_re;
+    dm_im_next = dm_im;
+    if (phase == 3'd6) begin
+      dm_re_next = det_re_shifted[17:0];
+      dm_im_next = det_im_shifted[17:0];
     end
   end
 
   // DETERMINANT PRODUCT, OPERANDS IN CYCLES 31 TO 38, PRODUCTS IN CYCLES 33 TO 40, SUMS IN CYCLES 36 AND 40
   // Each 18-bit by 18-bit product is taken in two halves of the previous determinant, low
   // nine bits first, so one narrow multiplier fills all eight cycles of the frame. The
-  // operands go straight into the multiplier's own registers.
-  reg signed [17:0] dm_a;
+  // operands are registered a cycle ahead, from the next values of dm and the previous dm,
+  // because both load in cycle 30, one cycle before their first operand is taken.
+  wire [2:0] phase_after_next = phase + 3'd2;
+  reg signed [17:0] dm_a_next;
   reg signed [17:0] dm_half_source;
-  reg dm_high_half;
+  reg signed [9:0] dm_b_next;
+  reg signed [17:0] dm_a;
   reg signed [9:0] dm_b;
   wire signed [27:0] dm_product;
 
   always @(*) begin
-    case (phase_next[2:1])
+    case (phase_after_next[2:1])
       2'd0: begin
-        dm_a = dm_re;
-        dm_half_source = dm_previous_re;
+        dm_a_next = dm_re_next;
+        dm_half_source = dm_previous_re_next;
       end
       2'd1: begin
-        dm_a = dm_im;
-        dm_half_source = dm_previous_im;
+        dm_a_next = dm_im_next;
+        dm_half_source = dm_previous_im_next;
       end
       2'd2: begin
-        dm_a = dm_re;
-        dm_half_source = dm_previous_im;
+        dm_a_next = dm_re_next;
+        dm_half_source = dm_previous_im_next;
       end
       default: begin
-        dm_a = dm_im;
-        dm_half_source = dm_previous_re;
+        dm_a_next = dm_im_next;
+        dm_half_source = dm_previous_re_next;
       end
     endcase
-    dm_high_half = ~phase[0];
-    dm_b = dm_high_half ? {dm_half_source[17], dm_half_source[17:9]} : {1'b0, dm_half_source[8:0]};
+    dm_b_next = phase_next[0] ? {1'b0, dm_half_source[8:0]} : {dm_half_source[17], dm_half_source[17:9]};
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_a <= 18'sd0;
+      dm_b <= 10'sd0;
+    end else begin
+      dm_a <= dm_a_next;
+      dm_b <= dm_b_next;
+    end
   end
 
   pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(10)) u_dm (
@@ -621,18 +644,24 @@ module jones (
       dm_previous_im <= 18'sd0;
       exponent_previous <= 5'd0;
     end else begin
-      if (start && !busy) begin
-        dm_previous_re <= 18'sd1;
-        dm_previous_im <= 18'sd0;
+      dm_previous_re <= dm_previous_re_next;
+      dm_previous_im <= dm_previous_im_next;
+      if (start && !busy)
         exponent_previous <= 5'd0;
-      end else begin
-        if (segment_done) begin
-          dm_previous_re <= dm_re;
-          dm_previous_im <= dm_im;
-        end
-        if (exponent_done)
-          exponent_previous <= exponent;
-      end
+      else if (exponent_done)
+        exponent_previous <= exponent;
+    end
+  end
+
+  always @(*) begin
+    dm_previous_re_next = dm_previous_re;
+    dm_previous_im_next = dm_previous_im;
+    if (start && !busy) begin
+      dm_previous_re_next = 18'sd1;
+      dm_previous_im_next = 18'sd0;
+    end else if (segment_done) begin
+      dm_previous_re_next = dm_re;
+      dm_previous_im_next = dm_im;
     end
   end
 
