@@ -75,5 +75,38 @@ the DRC column is empty. Area is standard-cell area without macros.
      - not run
      - 77,619
      - not run
+   * - chan-p4
+     - ofdr_chan
+     - pipelined butterfly and window multiply; 4-row band under the capture buffer; its read registers' loads beside bank 0; Metal3 adjustment 0.3; no cell padding; scan bands of 8 rows; pins on the south edge
+     - global route
+     - 24,252 (synthesis 24,255)
+     - 390,932
+     - -0.046
+     - -0.047
+     - not run
+     - 0
+     - not run
+   * - top-p3
+     - ofdr_top
+     - Jones two-stage multipliers; arm sized by area and by horizontal route demand (646 um); partition pins on the arm side; scan bands
+     - global route
+     - 50,062
+     - 800,740
+     - -1.078
+     - -25.7
+     - not run
+     - 68
+     - not run
+   * - top-t4
+     - ofdr_top
+     - trial: top-p3's flow with the operand, square-root and CORDIC fixes, older partition abstract
+     - placement
+     - 50,270
+     - 802,440
+     - -0.517
+     - -19.0
+     - not run
+     - not run
+     - not run
 
 Records of the runs that decided something follow in the files beside this one.
