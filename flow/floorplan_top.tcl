@@ -70,7 +70,23 @@ foreach sram [list $window_table $result_buffer] {
     set sram_area [expr {$sram_area + $sram_width * $sram_height}]
     set halo_area [expr {$halo_area + $halo * ($sram_width + 2 * $halo) + 2 * $halo * $sram_height}]
 }
-set needed_arm [expr {($cell_area / $target_utilization + $sram_area + $halo_area) / $width}]
+set area_arm [expr {($cell_area / $target_utilization + $sram_area + $halo_area) / $width}]
+
+# Every horizontal wire of the top runs in the arm, on Metal3 and Metal5 only: the
+# partitions block all layers up to TopMetal1, and TopMetal1 runs vertically. The
+# horizontal route is estimated from the cell area, and the arm must be tall enough
+# for the tracks left after the adjustments to carry it at the usage set. A global
+# route of a 658 um arm with 739,000 um2 of cells used 167,000 gcell tracks of 7.2 um
+# on the two layers (1.2 m); on 3.69 tracks per um that needs 190 um of arm at 80%,
+# so the area at the target utilization sets the height while the top stays this size.
+set horizontal_wire [expr {$cell_area * $horizontal_wire_per_area}]
+set tracks_per_um 0.0
+foreach layer {Metal3 Metal5} {
+    set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitch]
+    set tracks_per_um [expr {$tracks_per_um + (1.0 - $routing_adjustment($layer)) * [$block getDbUnitsPerMicron] / $pitch}]
+}
+set routing_arm [expr {$horizontal_wire / ($width * $tracks_per_um * $horizontal_usage)}]
+set needed_arm [expr {max($area_arm, $routing_arm)}]
 set arm [expr {ceil(max($arm_height, $needed_arm) / $row_height) * $row_height}]
 set height [expr {2 * $partition_height + $arm}]
 
@@ -103,18 +119,42 @@ foreach {name row column orientation} $partition_places {
 
 # Both SRAMs lie against the north edge of the arm with their pins down: the window
 # table in the middle of the west arm next to the front end, the result buffer in
-# the middle of the east arm next to the stream port.
+# the middle of the east arm next to the stream port. Each is moved away from the
+# centre where it would lie under the pins of the partition above it.
 set arm_top [expr {$y0 + $partition_height + $arm}]
 proc add_halo {x1 y1 x2 y2} {
     set dbu [$::block getDbUnitsPerMicron]
     odb::dbBlockage_create $::block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
-foreach {sram centre_x} [list $window_table [expr {$x0 + $partition_width / 2}] \
-                             $result_buffer [expr {$east_x + $partition_width / 2}]] {
+
+proc signal_pin_span {inst} {
+    set west 1e12
+    set east -1e12
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set west [expr {min($west, [um [$box xMin]])}]
+        set east [expr {max($east, [um [$box xMax]])}]
+    }
+    return [list $west $east]
+}
+
+foreach {sram centre_x above} [list $window_table [expr {$x0 + $partition_width / 2}] u_chan0 \
+                                   $result_buffer [expr {$east_x + $partition_width / 2}] u_chan1] {
     set sram_width [um [[$sram getMaster] getWidth]]
     set sram_height [um [[$sram getMaster] getHeight]]
     set x [snap [expr {$centre_x - $sram_width / 2}] $site_width]
+    lassign [signal_pin_span [$block findInst $above]] pin_west pin_east
+    if {$x - $halo < $pin_east && $pin_west < $x + $sram_width + $halo} {
+        if {($pin_west + $pin_east) / 2 < $centre_x} {
+            set x [snap [expr {$pin_east + $halo + $site_width}] $site_width]
+        } else {
+            set x [snap [expr {$pin_west - $halo - $sram_width - $site_width}] $site_width]
+        }
+    }
     set y [expr {floor(($arm_top - $sram_height) / 0.005) * 0.005}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0
     $sram setPlacementStatus FIRM
@@ -188,7 +228,8 @@ foreach name [ports_by_prefix {rst_n test_mode scan_en scan_in* scan_out*}] {
 set free_area [expr {$width * $arm - $sram_area - $halo_area}]
 set report [open $build_dir/2_floorplan.rpt w]
 puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
-puts $report "arm_height_um [format %.2f $arm] (plan [format %.0f $arm_height], needed [format %.1f $needed_arm])"
+puts $report "arm_height_um [format %.2f $arm] (plan [format %.0f $arm_height], by area [format %.1f $area_arm], by routing [format %.1f $routing_arm])"
+puts $report "horizontal_route_m [format %.2f [expr {$horizontal_wire / 1.0e6}]] on [format %.2f $tracks_per_um] tracks per um"
 puts $report "cells [llength [insts_of sg13g2_*]]"
 puts $report "cell_area_um2 [format %.0f $cell_area]"
 puts $report "free_area_um2 [format %.0f $free_area]"

@@ -10,10 +10,14 @@ OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 PHYS_COMMON := flow/settings_common.tcl flow/scan.tcl flow/checks.tcl flow/phys.mk
 
 # Runs one stage script with its log next to the database; a failure prints the log's end.
+# The scripts take their folders from the environment, so that BUILD may be moved.
 define run_stage
 	@echo "openroad $(1) -> $(2)"
 	@$(3) $(OPENROAD_STAGE) $(1) > $(2).log 2>&1 || { tail -30 $(2).log; exit 1; }
 endef
+
+CHAN_STAGE_ENV = BUILD_DIR=$(CHAN_DIR) NETLIST=$(CHAN_DIR)/synth.v
+TOP_STAGE_ENV = BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v PARTITION_DIR=$(CHAN_DIR)
 
 # Pictures are drawn off screen from the stage's database.
 define save_image
@@ -42,24 +46,24 @@ $(CHAN_DIR)/2_floorplan.hash: $(CHAN_DIR)/synth.v FORCE
 	$(call stamp,$@,$(CHAN_DIR)/synth.v flow/floorplan_chan.tcl $(CHAN_SETTINGS),$(OPENROAD_VERSION))
 
 $(CHAN_DIR)/2_floorplan.odb: $(CHAN_DIR)/2_floorplan.hash
-	$(call run_stage,flow/floorplan_chan.tcl,$(CHAN_DIR)/2_floorplan)
+	$(call run_stage,flow/floorplan_chan.tcl,$(CHAN_DIR)/2_floorplan,$(CHAN_STAGE_ENV))
 
 $(CHAN_DIR)/3_pdn.hash: $(CHAN_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/pdn_chan.tcl $(CHAN_SETTINGS),$(OPENROAD_VERSION))
 
 $(CHAN_DIR)/3_pdn.odb: $(CHAN_DIR)/3_pdn.hash
-	$(call run_stage,flow/pdn_chan.tcl,$(CHAN_DIR)/3_pdn)
+	$(call run_stage,flow/pdn_chan.tcl,$(CHAN_DIR)/3_pdn,$(CHAN_STAGE_ENV))
 
 $(CHAN_DIR)/4_place.hash: $(CHAN_DIR)/3_pdn.odb FORCE
 	$(call stamp,$@,$< flow/place_chan.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
 
 # Global placement, chains and the stage checks only, for CI.
 $(CHAN_DIR)/4_global_place.odb: $(CHAN_DIR)/4_place.hash
-	$(call run_stage,flow/place_chan.tcl,$(CHAN_DIR)/4_global_place,STOP_AFTER=global_place)
+	$(call run_stage,flow/place_chan.tcl,$(CHAN_DIR)/4_global_place,$(CHAN_STAGE_ENV) STOP_AFTER=global_place)
 	$(call check_constraint_matches,$(CHAN_DIR)/4_global_place)
 
 $(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place.hash
-	$(call run_stage,flow/place_chan.tcl,$(CHAN_DIR)/4_place)
+	$(call run_stage,flow/place_chan.tcl,$(CHAN_DIR)/4_place,$(CHAN_STAGE_ENV))
 	$(call check_constraint_matches,$(CHAN_DIR)/4_place)
 	@cat $(CHAN_DIR)/4_place.rpt
 	@grep '^Total ' $(CHAN_DIR)/4_place.log | tail -1
@@ -74,7 +78,7 @@ $(CHAN_DIR)/5_abstract.hash: $(CHAN_DIR)/4_place.odb FORCE
 $(CHAN_DIR)/ofdr_chan.lef: $(CHAN_DIR)/5_abstract.hash
 	@for corner in $(CHAN_CORNERS); do \
 		echo "openroad flow/abstract_chan.tcl -> $(CHAN_DIR)/ofdr_chan.$$corner.lib"; \
-		CORNER=$$corner $(OPENROAD_STAGE) flow/abstract_chan.tcl > $(CHAN_DIR)/5_abstract_$$corner.log 2>&1 \
+		$(CHAN_STAGE_ENV) CORNER=$$corner $(OPENROAD_STAGE) flow/abstract_chan.tcl > $(CHAN_DIR)/5_abstract_$$corner.log 2>&1 \
 			|| { tail -30 $(CHAN_DIR)/5_abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -94,29 +98,22 @@ $(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/synth.v $(CHAN_DIR)/ofdr_chan.lef FORCE
 	$(call stamp,$@,$(TOP_DIR)/synth.v $(CHAN_VIEWS) flow/floorplan_top.tcl $(TOP_SETTINGS),$(OPENROAD_VERSION))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
-	$(call run_stage,flow/floorplan_top.tcl,$(TOP_DIR)/2_floorplan)
+	$(call run_stage,flow/floorplan_top.tcl,$(TOP_DIR)/2_floorplan,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/pdn_top.tcl $(TOP_SETTINGS),$(OPENROAD_VERSION))
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
-	$(call run_stage,flow/pdn_top.tcl,$(TOP_DIR)/3_pdn)
+	$(call run_stage,flow/pdn_top.tcl,$(TOP_DIR)/3_pdn,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb FORCE
 	$(call stamp,$@,$< $(CHAN_VIEWS) flow/place_top.tcl $(TOP_SDC) $(TOP_SETTINGS),$(OPENROAD_VERSION))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
-	$(call run_stage,flow/place_top.tcl,$(TOP_DIR)/4_place)
+	$(call run_stage,flow/place_top.tcl,$(TOP_DIR)/4_place,$(TOP_STAGE_ENV))
 	$(call check_constraint_matches,$(TOP_DIR)/4_place)
 	@cat $(TOP_DIR)/4_place.rpt
 	@grep '^Total ' $(TOP_DIR)/4_place.log | tail -1
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb
 	$(call save_image,$<,$@,$(CHAN_DIR)/ofdr_chan.lef)
-
-# CI
-
-# The partition through global placement and scan stitching, failing on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-.PHONY: ci-global-place-chan
-ci-global-place-chan: global-place-chan

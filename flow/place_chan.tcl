@@ -15,9 +15,18 @@ set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
 
+# Cells are not padded: at 54% utilization the placer then leaves free space where the
+# logic is sparse instead of spreading every band to the same density.
 # Timing-driven placement is left off: with the scan flops' open data inputs it
 # reweights nets from a timing graph that the stitching changes right after.
-global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -routability_driven -density $place_density
+
+# The floorplan's fixed cells may be resized and moved from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # SCAN CHAINS
 

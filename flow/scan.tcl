@@ -67,14 +67,20 @@ proc clock_port_of {inst} {
 
 # CHAIN STITCHING
 
-# Flops are ordered along rows of the placement, alternating in x from row to row,
+# Flops are ordered along bands of eight rows, alternating in x from band to band,
 # and the sequence is cut into equal chains. A chain whose last flop is the first
 # stage of a synchronizer (sync_2ff or reset_sync) takes the previous flop as its end.
+# The chains are stitched after global placement, so the flops are not on rows yet:
+# the band is a height in database units, and a band of one row would still cross
+# the whole block once per row.
+set scan_band_rows 8
+
 proc order_by_placement {insts row_pitch} {
+    set band_height [expr {$row_pitch * $::scan_band_rows * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        set row [expr {int($y / $row_pitch)}]
+        set row [expr {int($y / $band_height)}]
         set key [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $key $inst]
     }

@@ -10,7 +10,8 @@ set func_sdc [env_or SDC constraints/ofdr_chan_func.sdc]
 set target_utilization 0.54
 set aspect_ratio 0.86          ;# height over width of the first estimate
 set halo 20.0
-set interp_band_share 0.333    ;# flop area of interp and pack against the FFT and bin port is about 1 to 2
+set capture_band_rows 4        ;# read register in two rows, write register and hold cells in two
+set beside_bank0_width 80.0     ;# cells fixed in the east column beside bank 0
 set row_height 3.78
 set site_width 0.48
 set core_margin_x 1.92           ;# keeps the edge rails and their vias inside the die
@@ -23,7 +24,6 @@ set fixed_outline {}
 
 set pin_corner_offset 12.0
 set south_pin_pitch 2.4        ;# five Metal2 tracks
-set east_pin_pitch 2.52        ;# six Metal3 tracks
 
 # POWER
 
@@ -46,4 +46,4 @@ set scan_chains {
 
 # PLACEMENT
 
-set place_density 0.78
+set place_density 0.70

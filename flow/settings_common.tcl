@@ -76,12 +76,18 @@ proc set_kit_rc {} {
     source $::platform_dir/setRC.tcl
 }
 
-# Metal2 and Metal3 carry the cell pins' access, so they get the larger reserve.
+# Metal2 carries the cell pins' access, so it gets the largest reserve. Metal3 and
+# Metal5 are the only horizontal layers, and Metal3 keeps less reserve than usual:
+# the partition's capture buffer buses and the top's whole data flow run sideways.
+set routing_adjustment(Metal2) 0.65
+set routing_adjustment(Metal3) 0.3
+set routing_adjustment(Metal4) 0.15
+set routing_adjustment(Metal5) 0.15
+set routing_adjustment(TopMetal1) 0.15
+
 proc set_routing_adjustments {top_layer} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    foreach layer {Metal4 Metal5 TopMetal1} {
-        set_global_routing_layer_adjustment $layer 0.15
+    foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set_global_routing_layer_adjustment $layer $::routing_adjustment($layer)
         if {$layer eq $top_layer} {
             break
         }
