@@ -324,12 +324,12 @@ Floorplan
    north
    +-------------------+----+-------------------+
    | u_chan0   (R0)    | 40 | u_chan1   (MY)    |
-   |             pins *| um |* pins             |
+   |            pins **| um |** pins            |
    +-------------------+----+-------------------+
    | adc_if kclk window| jones eigen | result   | east:
    | west: adc_, kclk_ | feed gates  | regs     | res_, reg_
    +-------------------+----+-------------------+
-   |             pins *|    |* pins             |
+   |            pins **|    |** pins            |
    | u_chan2   (MX)    | 40 | u_chan3   (R180)  |
    +-------------------+----+-------------------+
                      south: clk, rst_n, scan
@@ -338,21 +338,29 @@ Partition outline
   First estimate: 16,000 cells at about 17 um2 give 272,000 um2. At 54% utilization of
   the core less macros and halos this needs 504,000 um2. The three macros take
   285,700 um2 and their 20 um halos on the logic-facing sides about 63,000 um2, so the
-  core is about 852,000 um2, or 1,000 x 860 um. The outline is sized again from the
-  first scan-inserted netlist.
+  core is about 852,000 um2, or 1,000 x 860 um. The scan-inserted netlist of run chan-p4
+  has 366,300 um2 of cells (24,252 cells), so at 54% the core is 1,095.4 x 941.2 um and
+  the die 1,099.2 x 948.8 um. The outline is fixed only at RTL freeze.
 
 Partition arrangement (R0 copy, inner corner south-east)
-  Capture buffer at the north edge with pins down, bank 0 below it with pins down,
-  bank 1 at the south edge mirrored with pins up. The FFT logic sits between the banks,
-  the interpolator and packer between the capture buffer and bank 0, and a logic column
-  along the east edge joins both bands and the port corner. Pins sit on the inner-corner
-  edges, so all four copies present them at the centre of the die.
+  Capture buffer at the north edge with pins down, bank 0 right below it, and bank 1 at
+  the south edge mirrored with pins up. The band between the capture buffer and bank 0
+  is only four rows high and holds the capture buffer's read and write registers under
+  its pins; their loads and drivers sit beside bank 0 in the east column, so no net
+  crosses a bank (run chan-p4 has a record of why). The FFT logic sits between the two
+  banks, and the interpolator, packer and port registers in the east column. All pins
+  sit on the south edge next to the inner corner, so every copy presents them to the arm
+  and none faces a 40 um channel.
 
 Top outline
-  Two partition widths plus a 40 um channel, by two partition heights plus a 320 um arm:
-  about 2,040 x 2,040 um. The arm holds all top logic and both top SRAMs, data flowing
-  west to east. The vertical arms are plain 40 um channels; the south one carries the
-  clock trunk and the scan wires.
+  Two partition widths plus a 40 um channel, by two partition heights plus the arm. The
+  arm takes the larger of two heights: the top's cell area at 60% (643 um for the
+  757,000 um2 of run top-p3) and the horizontal route demand (cell area times 1.7 um of
+  route per um2, over the arm width, 3.69 tracks per um of Metal3 and Metal5 and 80%
+  usable, 195 um). The plan's estimate of 320 um assumed 16,000 top cells; the top's own
+  logic is about 44,000 cells, mostly the eigen unit and the Jones stage, so the die is
+  2,242 x 2,552 um. The vertical arms are plain 39.84 um channels (the widest multiple
+  of the site under 40 um); the south one carries the clock trunk and the scan wires.
 
 Routing layers
   Partitions route Metal1 to Metal5. The top routes up to TopMetal1 and carries power on

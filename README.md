@@ -8,28 +8,28 @@ four records with a 1,024-point real FFT in four hardened channel partitions
 bin in the top (`ofdr_top`) and streams local retardance and PDL for 512 segments per
 sweep. The design holds 14 SRAMs.
 
-![Placed partition ofdr_chan, run chan-p3](runs/images/chan_place_r3.png)
+![Placed partition ofdr_chan, run chan-p4](runs/images/chan_place_p4.png)
 
-The design is **not signed off**. Both levels are placed on the designed floorplan, but
-placed timing and global routing miss their targets, and clock tree, routing and GDS
-are not built yet. The table gives the state at the latest runs; the run names refer to
+The design is **not signed off**. Both levels are placed on the designed floorplan. The
+partition meets the placed-timing budget and routes globally without overflow; the top
+does not yet. Clock trees, detailed routing and GDS are not built yet. The table gives the state at the latest runs; the run names refer to
 the run table in `runs/runs.rst`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, cycles per sweep | 20,480 | 20,480 (`FIGURE sweep_cycles`, no drop) | bench `test=workload`, RTL |
-| partition placed WNS, slow corner, ideal clocks, 5% OCV | >= -0.37 ns | -1.80 ns | chan-p3 |
-| top placed WNS, same conditions | >= -0.37 ns | -3.12 ns | top-p1 |
-| partition global-route overflow | 0 | 1,216 | chan-p3 |
-| top global-route overflow | 0 | 224,999 | top-p1 |
-| partition utilization at start | 54% | 54.2% | chan-p3 |
-| plain channels between partitions | <= 40 um | 39.84 um | top-p1 |
-| synthesized cells, partition | <= 48,000 (1.5 x 32,000) | 24,051 | synthesis, TAPS 4 |
-| synthesized cells, top | <= 48,000 | 44,776 | synthesis |
+| partition placed WNS, slow corner, ideal clocks, 5% OCV | >= -0.37 ns | -0.046 ns | chan-p4 |
+| top placed WNS, same conditions | >= -0.37 ns | -1.08 ns (-0.52 ns in trial top-t4) | top-p3 |
+| partition global-route overflow | 0 | 0 | chan-p4 |
+| top global-route overflow | 0 | 68 | top-p3 |
+| partition utilization at start | 54% | 54.0% | chan-p4 |
+| plain channels between partitions | <= 40 um | 39.84 um | top-p3 |
+| synthesized cells, partition | <= 48,000 (1.5 x 32,000) | 24,255 | chan-p4 synthesis, TAPS 4 |
+| synthesized cells, top | <= 48,000 | 44,616 | top-t4 synthesis |
 | clock insertion delay | <= 5.1 ns | not measured: no clock tree | - |
 | clock skew across both levels | <= 0.7 ns | not measured | - |
 | hold buffers | < 10% of cell area | not measured: no hold repair | - |
-| idle power | <= 15% of full load | not measured: no final netlist | - |
+| idle power | <= 15% of full load | estimate 5.3% (synthesized netlists, typical corner, no clock tree) | scripts/idle_power --estimate |
 | static IR drop per rail, both levels | <= 3% | not measured | - |
 
 ## Status
@@ -38,12 +38,15 @@ Closed:
 - Reference model, RTL of both levels, unit benches, top-level testbench (11 runs) and
   partition bench, all passing at RTL level under the sign-off command's `bench` check.
 - Coverage at both levels and mutants at the partition level pass the sign-off bars.
+- The project's own four-state reset simulation, scan shift through all 24 chains on the
+  placed netlists, start utilization and channel-width checks pass.
+- `make ci` passes from a clean clone (11 steps, about 20 minutes).
 - Synthesis, floorplan, power grid, scan insertion and placement scripts for both levels.
 
 Open (each also in `signoff/pending` where sign-off judges it):
-- Top mutants: the bench fails on the RTL as Yosys reads it, so synthesis and RTL
-  simulation disagree somewhere in the top.
-- Placed timing and routability of both levels (see `runs/`).
+- Top mutants: 25 of 30 caught against a bar of 26. The five survivors were worked
+  through and change no output under legal inputs, but the tool left them undecided.
+- Top placed timing and its last 68 overflow units (see `runs/`).
 - Clock trees, routing, GDS, abstracts from routed databases, and every layout-based
   sign-off check. The design review items that need those runs are still open in
   `doc/design_review.rst`.
