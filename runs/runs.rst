@@ -108,5 +108,16 @@ the DRC column is empty. Area is standard-cell area without macros.
      - not run
      - not run
      - not run
+   * - top-p4
+     - ofdr_top
+     - top-p3 with its SRAMs moved clear of the partitions' pin rows, on the RTL of top-t4, with the chan-p4 partition
+     - global route
+     - 50,341
+     - 803,293
+     - -1.132
+     - -50.5
+     - not run
+     - 0
+     - not run
 
 Records of the runs that decided something follow in the files beside this one.

@@ -64,3 +64,10 @@ in the Jones stage and eigen, selects after the adders in the CORDIC and square 
 read -0.52 ns in the trial top-t4; the remaining paths are the Jones operand select
 from the phase counter, the determinant product and eigen's normalized inputs. The
 remaining 68 overflow units are not yet diagnosed.
+
+top-p4 moved each top SRAM away from the centre until it clears the pin row of the
+partition above it, since u_chan1's longer pin row reached over the result buffer; the
+overflow went to 0. On the same RTL as top-t4 but with the chan-p4 partition and this
+floorplan, WNS read -1.132 ns (TNS -50.5 ns) with the worst path in the eigen CORDIC
+(``stage[4]`` to ``stage[5].x_next[18]``), so the -0.52 ns of top-t4 did not hold; the
+spread between the two placements is not yet explained.

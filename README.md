@@ -12,20 +12,21 @@ sweep. The design holds 14 SRAMs.
 
 The design is **not signed off**. Both levels are placed on the designed floorplan. The
 partition meets the placed-timing budget and routes globally without overflow; the top
-does not yet. Clock trees, detailed routing and GDS are not built yet. The table gives the state at the latest runs; the run names refer to
-the run table in `runs/runs.rst`.
+routes globally without overflow but misses the placed-timing budget. Clock trees, detailed routing and GDS are not built yet. The table gives the state at the latest runs; the run names refer to
+the run table in `runs/runs.rst`. Runs chan-p4 and top-p4 were made on the RTL and flow of
+commit cf5d805.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, cycles per sweep | 20,480 | 20,480 (`FIGURE sweep_cycles`, no drop) | bench `test=workload`, RTL |
 | partition placed WNS, slow corner, ideal clocks, 5% OCV | >= -0.37 ns | -0.046 ns | chan-p4 |
-| top placed WNS, same conditions | >= -0.37 ns | -1.08 ns (-0.52 ns in trial top-t4) | top-p3 |
+| top placed WNS, same conditions | >= -0.37 ns | -1.13 ns | top-p4 |
 | partition global-route overflow | 0 | 0 | chan-p4 |
-| top global-route overflow | 0 | 68 | top-p3 |
+| top global-route overflow | 0 | 0 | top-p4 |
 | partition utilization at start | 54% | 54.0% | chan-p4 |
-| plain channels between partitions | <= 40 um | 39.84 um | top-p3 |
+| plain channels between partitions | <= 40 um | 39.84 um | top-p4 |
 | synthesized cells, partition | <= 48,000 (1.5 x 32,000) | 24,255 | chan-p4 synthesis, TAPS 4 |
-| synthesized cells, top | <= 48,000 | 44,616 | top-t4 synthesis |
+| synthesized cells, top | <= 48,000 | 44,616 | top-t4 synthesis (same RTL as top-p4) |
 | clock insertion delay | <= 5.1 ns | not measured: no clock tree | - |
 | clock skew across both levels | <= 0.7 ns | not measured | - |
 | hold buffers | < 10% of cell area | not measured: no hold repair | - |
@@ -46,7 +47,7 @@ Closed:
 Open (each also in `signoff/pending` where sign-off judges it):
 - Top mutants: 25 of 30 caught against a bar of 26. The five survivors were worked
   through and change no output under legal inputs, but the tool left them undecided.
-- Top placed timing and its last 68 overflow units (see `runs/`).
+- Top placed timing (-1.13 ns against -0.37 ns; see `runs/`).
 - Clock trees, routing, GDS, abstracts from routed databases, and every layout-based
   sign-off check. The design review items that need those runs are still open in
   `doc/design_review.rst`.
