@@ -41,7 +41,9 @@ Closed:
 - Coverage at both levels and mutants at the partition level pass the sign-off bars.
 - The project's own four-state reset simulation, scan shift through all 24 chains on the
   placed netlists, start utilization and channel-width checks pass.
-- `make ci` passes from a clean clone (11 steps, about 20 minutes).
+- `make ci` passes from a clean clone (11 steps, about 16 minutes on a loaded machine).
+- Each of the project's own checks (`scripts/`) was run once on a deliberately bad
+  input and failed, as it must.
 - Synthesis, floorplan, power grid, scan insertion and placement scripts for both levels.
 
 Open (each also in `signoff/pending` where sign-off judges it):
