@@ -58,7 +58,7 @@ GAIN_OFFSET = int(math.floor((3.0 * math.log2(cordic_gain()) + 2.0 - 2.0 * ROTAT
                              * (1 << LOG_FRACTION) + 0.5))
 
 
-# INTEGER HELPERS
+# INTEGER ARITHMETIC
 
 def wrap(value, bits):
     value &= (1 << bits) - 1
