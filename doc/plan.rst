@@ -394,6 +394,39 @@ on ``reg_clk``, 20 in all, single-clock and ordered by placement. In ``test_mode
 clock gates open through their test input and the reset synchronizers are bypassed. No
 chain ends on a synchronizer's first stage.
 
+Size and TAPS
+-------------
+
+The size parameter is ``TAPS``, legal 2 to 8, with throughput unchanged. Cell counts of
+``ofdr_chan`` before scan insertion, with Yosys's default mapping (kit macros as black
+boxes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - cells
+     - flops
+   * - 2
+     - 13,758
+     - 1,562
+   * - 4
+     - 18,234
+     - 1,806
+   * - 6
+     - 20,142
+     - 1,964
+   * - 8
+     - 22,159
+     - 2,120
+
+TAPS 2 and 4 lie equally near the estimate of 16,000 cells (2,242 and 2,234 away), so
+we kept the planned 4. The flow's delay-oriented mapping gives 24,255 cells at TAPS 4
+after the butterfly was pipelined (run chan-p4), so TAPS 2 would now lie nearer; the
+choice is to be revisited at RTL freeze together with the interpolation accuracy that
+two taps would cost. The top's own logic is about 44,600 cells against the estimate of
+16,000, mostly the eigen unit (about 16,000) and the Jones stage (about 11,000).
+
 Verification
 ------------
 
