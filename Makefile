@@ -116,12 +116,17 @@ ci-floorplan-check: global-place-chan
 	PLACED_DB=$(CHAN_PLACED_ODB) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Every level's flow and the full sign-off run; routing stages join as they are written.
+# Every level from RTL to GDS, the partition first, then the full sign-off run of each
+# level and the own checks. A failing run does not stop the next, so that every report
+# is written; the target fails if any failed.
 
-signoff: place-chan place-top
-	$(SIGNOFF_RUN) signoff/ofdr_chan.toml
-	$(SIGNOFF_RUN) signoff/ofdr_top.toml
-	$(MAKE) --no-print-directory check-own
+signoff:
+	@fail=0; \
+	$(MAKE) --no-print-directory final-chan abstract-chan final-top || exit 1; \
+	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --out $(BUILD)/signoff/ofdr_chan || fail=1; \
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml --out $(BUILD)/signoff/ofdr_top || fail=1; \
+	$(MAKE) --no-print-directory check-own || fail=1; \
+	test $$fail -eq 0
 
 # MODEL
 

@@ -6,7 +6,7 @@ source flow/settings_chan.tcl
 set corner [env_or CORNER slow]
 read_kit_lefs
 read_kit_libs $corner
-read_db $build_dir/4_place.odb
+read_db $build_dir/final.odb
 set_kit_rc
 
 # The driving cell of the ports would be counted into every arc of the model, and
@@ -16,17 +16,20 @@ rename set_driving_cell sdc_set_driving_cell
 rename set_timing_derate sdc_set_timing_derate
 proc set_driving_cell {args} {}
 proc set_timing_derate {args} {}
+set ::clock_tree_built 1
 read_sdc $func_sdc
 rename set_driving_cell {}
 rename set_timing_derate {}
 rename sdc_set_driving_cell set_driving_cell
 rename sdc_set_timing_derate set_timing_derate
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+# The model's arcs carry the partition's own clock tree from its clock pin.
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/$design.$corner.lib
 
-# Each layer that the partition uses is obstructed whole: the database is not routed
-# yet, and the top must not route over the partition through its empty tracks.
+# Each routing layer is obstructed whole, so that the top routes over the partition
+# only on TopMetal1 and above.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

@@ -2,8 +2,8 @@
 # Each stage reads the previous stage's database. Its stamp hashes that database, the
 # stage's scripts and constraints, so a stage reruns only when their content changes.
 
-.PHONY: floorplan-chan pdn-chan global-place-chan place-chan abstract-chan \
-	floorplan-top pdn-top place-top
+.PHONY: floorplan-chan pdn-chan global-place-chan place-chan cts-chan route-chan final-chan \
+	abstract-chan floorplan-top pdn-top place-top cts-top route-top final-top
 
 OPENROAD_STAGE = $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
@@ -71,11 +71,11 @@ $(CHAN_DIR)/4_place.odb: $(CHAN_DIR)/4_place.hash
 $(CHAN_DIR)/4_place.png: $(CHAN_DIR)/4_place.odb
 	$(call save_image,$<,$@)
 
-$(CHAN_DIR)/5_abstract.hash: $(CHAN_DIR)/4_place.odb FORCE
-	$(call stamp,$@,$< flow/abstract_chan.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
+$(CHAN_DIR)/8_abstract.hash: $(CHAN_DIR)/final.odb FORCE
+	$(call stamp,$@,$< $(CHAN_DIR)/final.spef flow/abstract_chan.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
 
 # One OpenROAD session for each corner's timing view; the LEF comes with the slow one.
-$(CHAN_DIR)/ofdr_chan.lef: $(CHAN_DIR)/5_abstract.hash
+$(CHAN_DIR)/ofdr_chan.lef: $(CHAN_DIR)/8_abstract.hash
 	@for corner in $(CHAN_CORNERS); do \
 		echo "openroad flow/abstract_chan.tcl -> $(CHAN_DIR)/ofdr_chan.$$corner.lib"; \
 		$(CHAN_STAGE_ENV) CORNER=$$corner $(OPENROAD_STAGE) flow/abstract_chan.tcl > $(CHAN_DIR)/5_abstract_$$corner.log 2>&1 \
@@ -117,3 +117,72 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb
 	$(call save_image,$<,$@,$(CHAN_DIR)/ofdr_chan.lef)
+
+# CLOCK TREE, ROUTING AND FINAL OUTPUTS
+# One set of scripts serves both levels; LEVEL picks the settings.
+
+ROUTE_SCRIPTS := flow/clock.tcl flow/clock_top.tcl
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_GDS_DIR)/$(m).gds)
+
+# $(1) level, $(2) folder, $(3) stage environment, $(4) constraints and settings,
+# $(5) extra views, $(6) extra LEFs, $(7) extra GDS
+define route_stages
+cts-$(1): $(2)/5_cts.odb
+route-$(1): $(2)/7_route.odb
+final-$(1): $(2)/final.gds $(2)/7_route.png
+
+$(2)/5_cts.hash: $(2)/4_place.odb FORCE
+	$$(call stamp,$$@,$$< $(5) flow/cts.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+
+$(2)/5_cts.odb: $(2)/5_cts.hash
+	$$(call run_stage,flow/cts.tcl,$(2)/5_cts,LEVEL=$(1) $(3))
+	$$(call check_constraint_matches,$(2)/5_cts)
+	@cat $(2)/5_cts.rpt
+
+$(2)/6_grt.hash: $(2)/5_cts.odb FORCE
+	$$(call stamp,$$@,$$< $(5) flow/global_route.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+
+$(2)/6_grt.odb: $(2)/6_grt.hash
+	$$(call run_stage,flow/global_route.tcl,$(2)/6_grt,LEVEL=$(1) $(3))
+	@cat $(2)/6_grt_repaired.rpt
+	@grep -A8 'Final congestion report' $(2)/6_grt.log | tail -1
+
+$(2)/7_route.hash: $(2)/6_grt.odb FORCE
+	$$(call stamp,$$@,$$< $(5) flow/detail_route.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+
+$(2)/7_route.odb: $(2)/7_route.hash
+	$$(call run_stage,flow/detail_route.tcl,$(2)/7_route,LEVEL=$(1) $(3))
+	@cat $(2)/7_route.rpt
+	@grep -E 'Number of violations' $(2)/7_route.log | tail -1
+
+$(2)/7_route.png: $(2)/7_route.odb
+	$$(call save_image,$$<,$$@,$(6))
+
+$(2)/final.hash: $(2)/7_route.odb FORCE
+	$$(call stamp,$$@,$$< flow/final.tcl $(4),$$(OPENROAD_VERSION))
+
+$(2)/final.odb: $(2)/final.hash
+	$$(call run_stage,flow/final.tcl,$(2)/final,LEVEL=$(1) $(3))
+
+$(2)/final.def $(2)/final.spef: $(2)/final.odb ;
+
+# The platform's template names the LEFs that KLayout needs to read the DEF's vias.
+$(2)/klayout.lyt: $(2)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $$@ --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(SRAM_LEFS) $(6) --reference-dir $(2) --map-files $(PLATFORM_DIR)/sg13g2.map > $(2)/klayout_tech.log
+
+$(2)/final.gds: $(2)/final.odb $(2)/klayout.lyt $(7)
+	@echo "klayout def2stream -> $$@"
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		$(KLAYOUT) -zz -rd design_name=ofdr_$(1) -rd in_def=$(2)/final.def \
+		-rd in_files="$(KIT_GDS) $(7)" -rd seal_file="" -rd out_file=$$@.tmp \
+		-rd tech_file=$(2)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/final_gds.log 2>&1 \
+		|| { tail -20 $(2)/final_gds.log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+
+$(eval $(call route_stages,chan,$(CHAN_DIR),$(CHAN_STAGE_ENV),$(CHAN_SDC) $(CHAN_SETTINGS),,,))
+$(eval $(call route_stages,top,$(TOP_DIR),$(TOP_STAGE_ENV),$(TOP_SDC) $(TOP_SETTINGS),$(CHAN_VIEWS),$(CHAN_DIR)/ofdr_chan.lef,$(CHAN_DIR)/final.gds))

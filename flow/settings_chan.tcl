@@ -5,6 +5,18 @@ set build_dir [env_or BUILD_DIR build/ofdr_chan]
 set netlist [env_or NETLIST build/ofdr_chan/synth.v]
 set func_sdc [env_or SDC constraints/ofdr_chan_func.sdc]
 
+proc level_lefs {} {
+    return {}
+}
+
+proc level_libs {corner} {
+    return {}
+}
+
+proc level_gds {} {
+    return {}
+}
+
 # FLOORPLAN
 
 set target_utilization 0.54
@@ -47,3 +59,4 @@ set scan_chains {
 # PLACEMENT
 
 set place_density 0.70
+set detail_place_args {}

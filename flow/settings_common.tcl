@@ -53,6 +53,21 @@ proc read_kit_libs {corners} {
     }
 }
 
+# Kit views and the level's own (the partition's abstract at the top), for one corner or several.
+proc read_design_views {corners} {
+    read_kit_lefs
+    foreach lef [level_lefs] {
+        read_lef $lef
+    }
+    read_kit_libs $corners
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib [level_libs $corner] {
+            read_liberty {*}$option $lib
+        }
+    }
+}
+
 # CELLS
 
 set tie_low_cell sg13g2_tielo
@@ -117,3 +132,10 @@ proc write_stage {db_path} {
     write_db $db_path.tmp
     file rename -force $db_path.tmp $db_path
 }
+
+# CLOCK TREE AND REPAIR
+
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

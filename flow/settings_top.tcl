@@ -15,6 +15,18 @@ proc read_partition_lib {corner} {
     read_liberty $::partition_dir/$::partition.$corner.lib
 }
 
+proc level_lefs {} {
+    return [list $::partition_dir/$::partition.lef]
+}
+
+proc level_libs {corner} {
+    return [list $::partition_dir/$::partition.$corner.lib]
+}
+
+proc level_gds {} {
+    return [list $::partition_dir/final.gds]
+}
+
 # FLOORPLAN
 
 set channel_width 39.84          ;# 83 sites, the widest site multiple within the 40 um limit
@@ -68,3 +80,5 @@ set scan_chains {
     {clk {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]}}
     {reg_clk {scan_in[19]} {scan_out[19]}}
 }
+# Buffers on nets that pass a partition start over it, where there are no rows.
+set detail_place_args {-max_displacement {2000 300}}

@@ -1,0 +1,34 @@
+source flow/settings_common.tcl
+source flow/settings_[env_or LEVEL chan].tcl
+source flow/clock.tcl
+
+read_design_views slow
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# DATABASE AND NETLIST
+
+write_stage $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# PARASITICS
+
+# OpenRCX with the platform's rules gives the nominal corner for the own scripts; sign-off
+# extracts its own corners.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+write_stage_report $build_dir/final.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $build_dir/final_paths.rpt
+
+# CLOCK LATENCY
+
+# The top balances its own sinks against the mean arrival at this level's registers.
+set report [open $build_dir/final_clock.rpt w]
+puts $report "mean_latency_ns [format %.3f [mean_clock_arrival clk]]"
+close $report
+report_clock_skew > $build_dir/final_skew.rpt
