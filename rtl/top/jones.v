@@ -87,6 +87,56 @@ module jones (
 
   assign busy = running | seg_valid;
 
+  // PHASE COPIES
+  // The wide operand selects and enables decode registered copies of the phase, so
+  // that count drives only its own adder. The copies are marked keep because synthesis
+  // would otherwise merge them back into one register.
+  wire [2:0] phase_coming = (start && !busy) ? 3'd0 : running ? phase_next : phase;
+  wire matrix_load_coming = running && (phase == 3'd0) && (count >= 13'd16) && (count != LAST_SEGMENT);
+
+  (* keep *) reg [2:0] rotate_phase;
+  (* keep *) reg [2:0] element_phase;
+  (* keep *) reg [2:0] det_phase;
+  (* keep *) reg [2:0] trace_phase;
+  (* keep *) reg matrix_load_a;
+  (* keep *) reg matrix_load_b;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rotate_phase <= 3'd0;
+    else
+      rotate_phase <= phase_coming;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      element_phase <= 3'd1;
+    else
+      element_phase <= phase_coming + 3'd1;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      det_phase <= 3'd1;
+    else
+      det_phase <= phase_coming + 3'd1;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_phase <= 3'd1;
+    else
+      trace_phase <= phase_coming + 3'd1;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      matrix_load_a <= 1'b0;
+    else
+      matrix_load_a <= matrix_load_coming;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      matrix_load_b <= 1'b0;
+    else
+      matrix_load_b <= matrix_load_coming;
+
   // TWIDDLE, CYCLES 2 TO 5
   // W(t) takes two quarter-table reads, the real part in cycle 3 and the imaginary part in
   // cycle 4. Each table index is formed and registered a cycle ahead of its read.
@@ -179,7 +229,7 @@ module jones (
       rotate_a <= 16'sd0;
       rotate_b <= 16'sd0;
     end else begin
-      case (phase)
+      case (rotate_phase)
         3'd5: begin
           rotate_a <= x2_re;
           rotate_b <= twiddle_re;
@@ -226,8 +276,25 @@ module jones (
 
   // The first product of each pair starts the sum with the rounding constant.
   reg signed [33:0] rotate_sum;
-  wire rotate_subtract = ~phase[1];
-  wire signed [33:0] rotate_addend = {{2{rotate_product[31]}}, rotate_product} ^ {34{rotate_subtract}};
+  // The subtract control is registered twice, one copy for each half of the adder.
+  (* keep *) reg rotate_subtract;
+  (* keep *) reg rotate_subtract_high;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rotate_subtract <= 1'b1;
+    else
+      rotate_subtract <= ~phase_coming[1];
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rotate_subtract_high <= 1'b1;
+    else
+      rotate_subtract_high <= ~phase_coming[1];
+
+  wire signed [33:0] rotate_extended = {{2{rotate_product[31]}}, rotate_product};
+  wire signed [33:0] rotate_addend = {rotate_extended[33:17] ^ {17{rotate_subtract_high}},
+                                      rotate_extended[16:0] ^ {17{rotate_subtract}}};
   wire signed [33:0] rotate_total = rotate_sum + rotate_addend + {33'd0, rotate_subtract};
   // The rounded sum is registered before saturation, so each element lands one cycle after its last product.
   reg signed [18:0] rotate_scaled;
@@ -253,18 +320,18 @@ module jones (
       m11_copy <= 32'd0;
       m21_copy <= 32'd0;
     end else begin
-      if (!phase[0])
+      if (!rotate_phase[0])
         rotate_sum <= rotate_product + 34'sd16384;
       rotate_scaled <= rotate_total[33:15];
-      if (phase == 3'd2)
+      if (rotate_phase == 3'd2)
         m12_re <= rotate_rounded;
-      if (phase == 3'd4)
+      if (rotate_phase == 3'd4)
         m12_im <= rotate_rounded;
-      if (phase == 3'd6)
+      if (rotate_phase == 3'd6)
         m22_re <= rotate_rounded;
-      if (phase == 3'd0)
+      if (rotate_phase == 3'd0)
         m22_im <= rotate_rounded;
-      if (phase == 3'd4) begin
+      if (rotate_phase == 3'd4) begin
         m11_copy <= spectrum0;
         m21_copy <= spectrum1;
       end
@@ -279,11 +346,10 @@ module jones (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im} <= 128'd0;
-      {b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im} <= 128'd0;
     end else if (start && !busy) begin
       {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im} <=
           {16'sd1, 16'sd0, 16'sd0, 16'sd0, 16'sd0, 16'sd0, 16'sd1, 16'sd0};
-    end else if (running && (phase == 3'd1) && (count >= 13'd17)) begin
+    end else if (matrix_load_a) begin
       a11_re <= m11_copy[31:16];
       a11_im <= m11_copy[15:0];
       a21_re <= m21_copy[31:16];
@@ -292,9 +358,15 @@ module jones (
       a12_im <= m12_im;
       a22_re <= m22_re;
       a22_im <= m22_im;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      {b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im} <= 128'd0;
+    else if (matrix_load_b)
       {b11_re, b11_im, b12_re, b12_im, b21_re, b21_im, b22_re, b22_im} <=
           {a11_re, a11_im, a12_re, a12_im, a21_re, a21_im, a22_re, a22_im};
-    end
   end
 
   // DETERMINANT AND TRACE, OPERANDS IN CYCLES 18 TO 25, PRODUCTS IN CYCLES 20 TO 27
@@ -302,7 +374,78 @@ module jones (
   // take the same element of M(n) in every phase; the determinant pairs it with M(n) and
   // the trace with B. The operands of cycle 18 are formed in cycle 17, while the matrices
   // still hold the previous bin, so they come from the sources that the matrices load.
-  reg signed [15:0] element_a;
+  // Each multiplier gets its own register of the element to split its fanout.
+  reg signed [15:0] element_next;
+  reg signed [15:0] det_b_next;
+  reg signed [15:0] trace_re_b_next;
+  reg signed [15:0] trace_im_b_next;
+
+  always @(*) begin
+    case (element_phase)
+      3'd2: element_next = m11_copy[31:16];
+      3'd3: element_next = a11_im;
+      3'd4: element_next = a12_re;
+      3'd5: element_next = a12_im;
+      3'd6: element_next = a21_re;
+      3'd7: element_next = a21_im;
+      3'd0: element_next = a22_re;
+      default: element_next = a22_im;
+    endcase
+  end
+
+  always @(*) begin
+    case (det_phase)
+      3'd2: det_b_next = m22_re;
+      3'd3: det_b_next = a22_im;
+      3'd4: det_b_next = a21_re;
+      3'd5: det_b_next = a21_im;
+      3'd6: det_b_next = a12_im;
+      3'd7: det_b_next = a12_re;
+      3'd0: det_b_next = a11_im;
+      default: det_b_next = a11_re;
+    endcase
+  end
+
+  always @(*) begin
+    case (trace_phase)
+      3'd2: begin
+        trace_re_b_next = a22_re;
+        trace_im_b_next = a22_im;
+      end
+      3'd3: begin
+        trace_re_b_next = b22_im;
+        trace_im_b_next = b22_re;
+      end
+      3'd4: begin
+        trace_re_b_next = b21_re;
+        trace_im_b_next = b21_im;
+      end
+      3'd5: begin
+        trace_re_b_next = b21_im;
+        trace_im_b_next = b21_re;
+      end
+      3'd6: begin
+        trace_re_b_next = b12_re;
+        trace_im_b_next = b12_im;
+      end
+      3'd7: begin
+        trace_re_b_next = b12_im;
+        trace_im_b_next = b12_re;
+      end
+      3'd0: begin
+        trace_re_b_next = b11_re;
+        trace_im_b_next = b11_im;
+      end
+      default: begin
+        trace_re_b_next = b11_im;
+        trace_im_b_next = b11_re;
+      end
+    endcase
+  end
+
+  (* keep *) reg signed [15:0] element_det;
+  (* keep *) reg signed [15:0] element_trace_re;
+  (* keep *) reg signed [15:0] element_trace_im;
   reg signed [15:0] det_b;
   reg signed [15:0] trace_re_b;
   reg signed [15:0] trace_im_b;
@@ -310,74 +453,44 @@ module jones (
   wire signed [31:0] trace_re_product;
   wire signed [31:0] trace_im_product;
 
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      element_det <= 16'sd0;
+    else
+      element_det <= element_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      element_trace_re <= 16'sd0;
+    else
+      element_trace_re <= element_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      element_trace_im <= 16'sd0;
+    else
+      element_trace_im <= element_next;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      element_a <= 16'sd0;
       det_b <= 16'sd0;
       trace_re_b <= 16'sd0;
       trace_im_b <= 16'sd0;
     end else begin
-      case (phase_next)
-        3'd2: begin
-          element_a <= m11_copy[31:16];
-          det_b <= m22_re;
-          trace_re_b <= a22_re;
-          trace_im_b <= a22_im;
-        end
-        3'd3: begin
-          element_a <= a11_im;
-          det_b <= a22_im;
-          trace_re_b <= b22_im;
-          trace_im_b <= b22_re;
-        end
-        3'd4: begin
-          element_a <= a12_re;
-          det_b <= a21_re;
-          trace_re_b <= b21_re;
-          trace_im_b <= b21_im;
-        end
-        3'd5: begin
-          element_a <= a12_im;
-          det_b <= a21_im;
-          trace_re_b <= b21_im;
-          trace_im_b <= b21_re;
-        end
-        3'd6: begin
-          element_a <= a21_re;
-          det_b <= a12_im;
-          trace_re_b <= b12_re;
-          trace_im_b <= b12_im;
-        end
-        3'd7: begin
-          element_a <= a21_im;
-          det_b <= a12_re;
-          trace_re_b <= b12_im;
-          trace_im_b <= b12_re;
-        end
-        3'd0: begin
-          element_a <= a22_re;
-          det_b <= a11_im;
-          trace_re_b <= b11_re;
-          trace_im_b <= b11_im;
-        end
-        default: begin
-          element_a <= a22_im;
-          det_b <= a11_re;
-          trace_re_b <= b11_im;
-          trace_im_b <= b11_re;
-        end
-      endcase
+      det_b <= det_b_next;
+      trace_re_b <= trace_re_b_next;
+      trace_im_b <= trace_im_b_next;
     end
   end
 
   pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_det (
-      .clk(clk), .rst_n(rst_n), .a(element_a), .b(det_b), .product(det_product));
+      .clk(clk), .rst_n(rst_n), .a(element_det), .b(det_b), .product(det_product));
 
   pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_trace_re (
-      .clk(clk), .rst_n(rst_n), .a(element_a), .b(trace_re_b), .product(trace_re_product));
+      .clk(clk), .rst_n(rst_n), .a(element_trace_re), .b(trace_re_b), .product(trace_re_product));
 
   pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SPLIT_A(1)) u_trace_im (
-      .clk(clk), .rst_n(rst_n), .a(element_a), .b(trace_im_b), .product(trace_im_product));
+      .clk(clk), .rst_n(rst_n), .a(element_trace_im), .b(trace_im_b), .product(trace_im_product));
 
   // Product of operand phase p arrives in phase p + 2; signs by that arrival phase.
   // The controls are decoded one cycle early and registered, away from the adders.
@@ -430,38 +543,66 @@ module jones (
     endcase
   end
 
-  reg det_subtract;
-  reg trace_re_subtract;
-  reg trace_im_subtract;
-  reg det_restart;
-  reg trace_restart;
+  // Each subtract control is registered twice, one copy for each half of its adder.
+  (* keep *) reg det_subtract;
+  (* keep *) reg det_subtract_high;
+  (* keep *) reg trace_re_subtract;
+  (* keep *) reg trace_re_subtract_high;
+  (* keep *) reg trace_im_subtract;
+  (* keep *) reg trace_im_subtract_high;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
       det_subtract <= 1'b0;
-      trace_re_subtract <= 1'b0;
-      trace_im_subtract <= 1'b0;
-      det_restart <= 1'b0;
-      trace_restart <= 1'b0;
-    end else begin
+    else
       det_subtract <= det_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      det_subtract_high <= 1'b0;
+    else
+      det_subtract_high <= det_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_re_subtract <= 1'b0;
+    else
       trace_re_subtract <= trace_re_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_re_subtract_high <= 1'b0;
+    else
+      trace_re_subtract_high <= trace_re_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_im_subtract <= 1'b0;
+    else
       trace_im_subtract <= trace_im_subtract_next;
-      det_restart <= (phase_next == 3'd4) || (phase_next == 3'd0);
-      trace_restart <= phase_next == 3'd4;
-    end
-  end
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_im_subtract_high <= 1'b0;
+    else
+      trace_im_subtract_high <= trace_im_subtract_next;
 
   // Subtraction adds the one's complement with a carry in, so each sum is one adder.
-  reg signed [33:0] det_sum;
-  reg signed [34:0] trace_re_sum;
-  reg signed [34:0] trace_im_sum;
-  wire signed [33:0] det_base = det_restart ? 34'sd0 : det_sum;
-  wire signed [34:0] trace_re_base = trace_restart ? 35'sd0 : trace_re_sum;
-  wire signed [34:0] trace_im_base = trace_restart ? 35'sd0 : trace_im_sum;
-  wire signed [33:0] det_addend = {{2{det_product[31]}}, det_product} ^ {34{det_subtract}};
-  wire signed [34:0] trace_re_addend = {{3{trace_re_product[31]}}, trace_re_product} ^ {35{trace_re_subtract}};
-  wire signed [34:0] trace_im_addend = {{3{trace_im_product[31]}}, trace_im_product} ^ {35{trace_im_subtract}};
+  // A sum that restarts in the next cycle is cleared as it is registered, which keeps
+  // the restart select off the adder inputs.
+  reg signed [33:0] det_base;
+  reg signed [34:0] trace_re_base;
+  reg signed [34:0] trace_im_base;
+  wire det_restart_coming = (det_phase == 3'd4) || (det_phase == 3'd0);
+  wire trace_restart_coming = trace_phase == 3'd4;
+  wire signed [33:0] det_extended = {{2{det_product[31]}}, det_product};
+  wire signed [34:0] trace_re_extended = {{3{trace_re_product[31]}}, trace_re_product};
+  wire signed [34:0] trace_im_extended = {{3{trace_im_product[31]}}, trace_im_product};
+  wire signed [33:0] det_addend = {det_extended[33:17] ^ {17{det_subtract_high}}, det_extended[16:0] ^ {17{det_subtract}}};
+  wire signed [34:0] trace_re_addend = {trace_re_extended[34:17] ^ {18{trace_re_subtract_high}},
+                                        trace_re_extended[16:0] ^ {17{trace_re_subtract}}};
+  wire signed [34:0] trace_im_addend = {trace_im_extended[34:17] ^ {18{trace_im_subtract_high}},
+                                        trace_im_extended[16:0] ^ {17{trace_im_subtract}}};
   wire signed [33:0] det_next = det_base + det_addend + {33'd0, det_subtract};
   wire signed [34:0] trace_re_next = trace_re_base + trace_re_addend + {34'd0, trace_re_subtract};
   wire signed [34:0] trace_im_next = trace_im_base + trace_im_addend + {34'd0, trace_im_subtract};
@@ -473,17 +614,17 @@ module jones (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_sum <= 34'sd0;
-      trace_re_sum <= 35'sd0;
-      trace_im_sum <= 35'sd0;
+      det_base <= 34'sd0;
+      trace_re_base <= 35'sd0;
+      trace_im_base <= 35'sd0;
       det_re <= 34'sd0;
       det_im <= 34'sd0;
       trace_re <= 35'sd0;
       trace_im <= 35'sd0;
     end else begin
-      det_sum <= det_next;
-      trace_re_sum <= trace_re_next;
-      trace_im_sum <= trace_im_next;
+      det_base <= det_restart_coming ? 34'sd0 : det_next;
+      trace_re_base <= trace_restart_coming ? 35'sd0 : trace_re_next;
+      trace_im_base <= trace_restart_coming ? 35'sd0 : trace_im_next;
       if (phase == 3'd7)
         det_re <= det_next;
       if (phase == 3'd3) begin
@@ -594,30 +735,64 @@ module jones (
     end
   end
 
-  pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(10)) u_dm (
+  pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(10), .SPLIT_A(1)) u_dm (
       .clk(clk), .rst_n(rst_n), .a(dm_a), .b(dm_b), .product(dm_product));
 
   // Product of operand phase p arrives in phase p + 2; controls by that arrival phase.
-  reg dm_restart;
-  reg dm_subtract;
-  reg dm_shift;
+  // Each control is registered twice, one copy for each half of the sum.
+  wire dm_restart_next = (phase_next == 3'd1) || (phase_next == 3'd5);
+  wire dm_subtract_next = (phase_next == 3'd3) || (phase_next == 3'd4);
+  wire dm_shift_next = ~phase_next[0];
+  (* keep *) reg dm_restart;
+  (* keep *) reg dm_restart_high;
+  (* keep *) reg dm_subtract;
+  (* keep *) reg dm_subtract_high;
+  (* keep *) reg dm_shift;
+  (* keep *) reg dm_shift_high;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
       dm_restart <= 1'b0;
+    else
+      dm_restart <= dm_restart_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_restart_high <= 1'b0;
+    else
+      dm_restart_high <= dm_restart_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
       dm_subtract <= 1'b0;
+    else
+      dm_subtract <= dm_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_subtract_high <= 1'b0;
+    else
+      dm_subtract_high <= dm_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
       dm_shift <= 1'b0;
-    end else begin
-      dm_restart <= (phase_next == 3'd1) || (phase_next == 3'd5);
-      dm_subtract <= (phase_next == 3'd3) || (phase_next == 3'd4);
-      dm_shift <= ~phase_next[0];
-    end
-  end
+    else
+      dm_shift <= dm_shift_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_shift_high <= 1'b0;
+    else
+      dm_shift_high <= dm_shift_next;
 
   reg signed [36:0] dm_sum;
-  wire signed [36:0] dm_base = dm_restart ? 37'sd0 : dm_sum;
-  wire signed [36:0] dm_term = dm_shift ? {dm_product, 9'd0} : {{9{dm_product[27]}}, dm_product};
-  wire signed [36:0] dm_addend = dm_term ^ {37{dm_subtract}};
+  wire signed [36:0] dm_shifted = {dm_product, 9'd0};
+  wire signed [36:0] dm_extended = {{9{dm_product[27]}}, dm_product};
+  wire signed [36:0] dm_base = {dm_restart_high ? 19'd0 : dm_sum[36:18], dm_restart ? 18'd0 : dm_sum[17:0]};
+  wire signed [36:0] dm_term = {dm_shift_high ? dm_shifted[36:18] : dm_extended[36:18],
+                                dm_shift ? dm_shifted[17:0] : dm_extended[17:0]};
+  wire signed [36:0] dm_addend = {dm_term[36:18] ^ {19{dm_subtract_high}}, dm_term[17:0] ^ {18{dm_subtract}}};
   wire signed [36:0] dm_next = dm_base + dm_addend + {36'd0, dm_subtract};
   reg signed [36:0] dm_product_re;
 

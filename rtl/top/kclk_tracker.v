@@ -123,16 +123,38 @@ module kclk_tracker #(
     reg [10:0] d_index;
     reg [15:0] d_delta;
     reg [31:0] rest;
-    reg [31:0] rest_one;
-    reg [31:0] rest_two;
-    reg [31:0] rest_zero;
-    reg [31:0] rest_single;
-    reg [31:0] rest_double;
     reg        halted;
 
     // The rest after each possible crossing count is formed here, a stage before
-    // the count is known, so the update is a compare and a select.
+    // the count is known, so the update is a compare and a select. Each of these
+    // sums is registered as a low half with its carry and both upper halves, and
+    // the carry picks the upper half in the next stage.
     wire [31:0] delta_wide = {{16{p_delta[15]}}, p_delta};
+    wire [31:0] single_addend = {{13{p_less_one[18]}}, p_less_one};
+    wire [31:0] double_addend = {{13{p_less_two[18]}}, p_less_two};
+    wire [31:0] zero_addend = ~delta_wide;
+
+    reg [16:0] one_low;
+    reg [15:0] one_high;
+    reg [15:0] one_high_carry;
+    reg [16:0] two_low;
+    reg [15:0] two_high;
+    reg [15:0] two_high_carry;
+    reg [16:0] zero_low;
+    reg [15:0] zero_high;
+    reg [15:0] zero_high_carry;
+    reg [16:0] single_low;
+    reg [15:0] single_high;
+    reg [15:0] single_high_carry;
+    reg [16:0] double_low;
+    reg [15:0] double_high;
+    reg [15:0] double_high_carry;
+
+    wire [31:0] rest_one = {one_low[16] ? one_high_carry : one_high, one_low[15:0]};
+    wire [31:0] rest_two = {two_low[16] ? two_high_carry : two_high, two_low[15:0]};
+    wire [31:0] rest_zero = {zero_low[16] ? zero_high_carry : zero_high, zero_low[15:0]};
+    wire [31:0] rest_single = {single_low[16] ? single_high_carry : single_high, single_low[15:0]};
+    wire [31:0] rest_double = {double_low[16] ? double_high_carry : double_high, double_low[15:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,20 +163,40 @@ module kclk_tracker #(
             d_delta <= 16'd0;
             prev_phase <= 16'd0;
             sweep_step <= 16'd1;
-            rest_one <= 32'd0;
-            rest_two <= 32'd0;
-            rest_zero <= 32'd0;
-            rest_single <= 32'd0;
-            rest_double <= 32'd0;
+            one_low <= 17'd0;
+            one_high <= 16'd0;
+            one_high_carry <= 16'd0;
+            two_low <= 17'd0;
+            two_high <= 16'd0;
+            two_high_carry <= 16'd0;
+            zero_low <= 17'd0;
+            zero_high <= 16'd0;
+            zero_high_carry <= 16'd0;
+            single_low <= 17'd0;
+            single_high <= 16'd0;
+            single_high_carry <= 16'd0;
+            double_low <= 17'd0;
+            double_high <= 16'd0;
+            double_high_carry <= 16'd0;
         end else begin
             d_valid <= p_valid & (p_index != 11'd0);
             d_index <= p_index;
             d_delta <= p_delta;
-            rest_one <= rest + {16'd0, sweep_step};
-            rest_two <= rest + {15'd0, sweep_step, 1'b0};
-            rest_zero <= rest - delta_wide;
-            rest_single <= rest + {{13{p_less_one[18]}}, p_less_one};
-            rest_double <= rest + {{13{p_less_two[18]}}, p_less_two};
+            one_low <= {1'b0, rest[15:0]} + {1'b0, sweep_step};
+            one_high <= rest[31:16];
+            one_high_carry <= rest[31:16] + 16'd1;
+            two_low <= {1'b0, rest[15:0]} + {1'b0, sweep_step[14:0], 1'b0};
+            two_high <= rest[31:16] + {15'd0, sweep_step[15]};
+            two_high_carry <= rest[31:16] + {15'd0, sweep_step[15]} + 16'd1;
+            zero_low <= {1'b0, rest[15:0]} + {1'b0, zero_addend[15:0]} + 17'd1;
+            zero_high <= rest[31:16] + zero_addend[31:16];
+            zero_high_carry <= rest[31:16] + zero_addend[31:16] + 16'd1;
+            single_low <= {1'b0, rest[15:0]} + {1'b0, single_addend[15:0]};
+            single_high <= rest[31:16] + single_addend[31:16];
+            single_high_carry <= rest[31:16] + single_addend[31:16] + 16'd1;
+            double_low <= {1'b0, rest[15:0]} + {1'b0, double_addend[15:0]};
+            double_high <= rest[31:16] + double_addend[31:16];
+            double_high_carry <= rest[31:16] + double_addend[31:16] + 16'd1;
             if (p_valid)
                 prev_phase <= p_phase;
             if (p_valid & (p_index == 11'd0))
