@@ -15,6 +15,7 @@ module cordic (
 );
 
   localparam STAGES = 7;
+  localparam COPIES = 6;                  // x, y and z halves
 
   function [17:0] atan;
     input integer index;
@@ -81,8 +82,7 @@ module cordic (
       entry_live <= enter;
   end
 
-  // The loop-back select is registered from the inputs of the last stage, so it leaves
-  // a flop directly for its wide fanout into the entry selects.
+  // The loop-back select is registered from the inputs of the last stage.
   reg loop_back;
 
   always @(posedge clk or negedge rst_n) begin
@@ -92,24 +92,75 @@ module cordic (
       loop_back <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
   end
 
-  assign x_chain[0] = loop_back ? x_chain[STAGES] : entry_x;
-  assign y_chain[0] = loop_back ? y_chain[STAGES] : entry_y;
-  assign z_chain[0] = loop_back ? z_chain[STAGES] : entry_z;
+  // SELECT COPIES
+  // Every stage reads its pass select from its own flop copies, one per half of x, y and z,
+  // and stage 0 has a second set for its entry selects, so no select drives a buffer tree.
+  // The copies are kept because synthesis would merge equal flops back into one.
+  wire [COPIES-1:0] select_chain [0:STAGES-1];
+  wire [COPIES-1:0] loop_back_select;
+  wire [COPIES-1:0] entry_select;
+
+  genvar i;
+  genvar c;
+  generate
+    for (c = 0; c < COPIES; c = c + 1) begin : loop_back_copy
+      reg shift_copy;
+      reg entry_copy;
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          shift_copy <= 1'b0;
+        else
+          shift_copy <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
+      end
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          entry_copy <= 1'b0;
+        else
+          entry_copy <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
+      end
+
+      assign loop_back_select[c] = shift_copy;
+      assign entry_select[c] = entry_copy;
+    end
+  endgenerate
+
+  assign select_chain[0] = loop_back_select;
+
+  // ENTRY SELECT
+  assign x_chain[0] = {entry_select[1] ? x_chain[STAGES][19:10] : entry_x[19:10],
+                       entry_select[0] ? x_chain[STAGES][9:0] : entry_x[9:0]};
+  assign y_chain[0] = {entry_select[3] ? y_chain[STAGES][19:10] : entry_y[19:10],
+                       entry_select[2] ? y_chain[STAGES][9:0] : entry_y[9:0]};
+  assign z_chain[0] = {entry_select[5] ? z_chain[STAGES][17:9] : entry_z[17:9],
+                       entry_select[4] ? z_chain[STAGES][8:0] : entry_z[8:0]};
   assign vectoring_chain[0] = loop_back ? vectoring_chain[STAGES] : entry_vectoring;
   assign second_chain[0] = loop_back;
   assign live_chain[0] = loop_back | entry_live;
 
-  genvar i;
   generate
     for (i = 0; i < STAGES; i = i + 1) begin : stage
       wire signed [19:0] x = x_chain[i];
       wire signed [19:0] y = y_chain[i];
       wire signed [17:0] z = z_chain[i];
       wire second = second_chain[i];
+      wire [COPIES-1:0] select = select_chain[i];
       wire counterclockwise = vectoring_chain[i] ? y[19] : ~z[17];
-      wire signed [19:0] x_shifted = second ? x >>> (i + STAGES) : x >>> i;
-      wire signed [19:0] y_shifted = second ? y >>> (i + STAGES) : y >>> i;
-      wire [17:0] angle = second ? atan(i + STAGES) : atan(i);
+      wire signed [19:0] x_near = x >>> i;
+      wire signed [19:0] x_far = x >>> (i + STAGES);
+      wire signed [19:0] y_near = y >>> i;
+      wire signed [19:0] y_far = y >>> (i + STAGES);
+      wire [17:0] angle_near = atan(i);
+      wire [17:0] angle_far = atan(i + STAGES);
+      wire signed [19:0] x_shifted = {select[1] ? x_far[19:10] : x_near[19:10],
+                                      select[0] ? x_far[9:0] : x_near[9:0]};
+      wire signed [19:0] y_shifted = {select[3] ? y_far[19:10] : y_near[19:10],
+                                      select[2] ? y_far[9:0] : y_near[9:0]};
+      wire [17:0] angle = {select[5] ? angle_far[17:9] : angle_near[17:9],
+                           select[4] ? angle_far[8:0] : angle_near[8:0]};
       // Both directions are summed and the direction selects after the adders, because it
       // is known late and drives every bit.
       wire signed [19:0] x_counterclockwise = x - y_shifted;
@@ -149,6 +200,22 @@ module cordic (
       assign vectoring_chain[i+1] = vectoring_next;
       assign second_chain[i+1] = second_next;
       assign live_chain[i+1] = live_next;
+
+      if (i < STAGES - 1) begin : copy
+        for (c = 0; c < COPIES; c = c + 1) begin : select
+          reg second_copy;
+
+          (* keep *)
+          always @(posedge clk or negedge rst_n) begin
+            if (!rst_n)
+              second_copy <= 1'b0;
+            else
+              second_copy <= second;
+          end
+
+          assign select_chain[i+1][c] = second_copy;
+        end
+      end
     end
   endgenerate
 
