@@ -45,20 +45,48 @@ module eigen (
   endfunction
 
   // FRAME PHASE
+  // Two one-hot rings follow phase, one for the wide selects and one for the register
+  // loads. Every ring bit is a kept flop, so synthesis neither merges the rings nor
+  // decodes phase into shared terms whose buffer trees chain behind each other.
   reg [2:0] phase;
-  reg [7:0] phase_select;                             // one-hot copy of phase for the wide selects
+  wire [7:0] phase_select;
+  wire [7:0] phase_load;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       phase <= 3'd0;
-      phase_select <= 8'd1;
-    end else begin
+    else
       phase <= phase + 3'd1;
-      phase_select <= {phase_select[6:0], phase_select[7]};
-    end
   end
 
-  wire frame_end = phase == 3'd7;
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : ring
+      reg select_bit;
+      reg load_bit;
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          select_bit <= p == 0;
+        else
+          select_bit <= phase_select[(p+7)%8];
+      end
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          load_bit <= p == 0;
+        else
+          load_bit <= phase_load[(p+7)%8];
+      end
+
+      assign phase_select[p] = select_bit;
+      assign phase_load[p] = load_bit;
+    end
+  endgenerate
+
+  wire frame_end = phase_load[7];
 
   // INPUT HOLD
   // Segments arrive at least eight cycles apart and wait here for the next frame.
@@ -128,7 +156,7 @@ module eigen (
     if (!rst_n) begin
       bits_t <= 6'd0;
       bits_dm <= 6'd0;
-    end else if (phase == 3'd0) begin
+    end else if (phase_load[0]) begin
       bits_t <= bits_t_next;
       bits_dm <= bits_dm_next;
     end
@@ -142,33 +170,39 @@ module eigen (
   wire signed [8:0] shift_t_next = 9'sd38 + scale;
   wire signed [8:0] shift_d_next = 9'sd38 - $signed({3'b000, frame_ed}) + (scale <<< 1);
 
-  reg [6:0] shift_t;                                  // right shift of T * 2^38
   reg [6:0] shift_d;                                  // right shift of Dm * 2^38
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_t <= 7'd0;
+    if (!rst_n)
       shift_d <= 7'd0;
-    end else if (phase == 3'd1) begin
-      shift_t <= shift_t_next[6:0];
+    else if (phase_load[1])
       shift_d <= shift_d_next[6:0];
-    end
   end
 
   // NORMALIZED T' AND D', CYCLES 2 TO 5
+  // The operand and the amount of each cycle are registered in the cycle before, so the
+  // shifter starts from flops.
   reg signed [36:0] shift_operand;
   reg [6:0] shift_amount;
 
-  always @(*) begin
-    if (phase_select[2])
-      shift_operand = {{2{frame_t_re[34]}}, frame_t_re};
-    else if (phase_select[3])
-      shift_operand = {{2{frame_t_im[34]}}, frame_t_im};
-    else if (phase_select[4])
-      shift_operand = frame_dm_re;
-    else
-      shift_operand = frame_dm_im;
-    shift_amount = (phase_select[2] | phase_select[3]) ? shift_t : shift_d;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_operand <= 37'sd0;
+      shift_amount <= 7'd0;
+    end else begin
+      if (phase_load[1])
+        shift_operand <= {{2{frame_t_re[34]}}, frame_t_re};
+      else if (phase_load[2])
+        shift_operand <= {{2{frame_t_im[34]}}, frame_t_im};
+      else if (phase_load[3])
+        shift_operand <= frame_dm_re;
+      else if (phase_load[4])
+        shift_operand <= frame_dm_im;
+      if (phase_load[1])
+        shift_amount <= shift_t_next[6:0];
+      else if (phase_load[3])
+        shift_amount <= shift_d;
+    end
   end
 
   wire signed [74:0] shift_wide = {shift_operand, 38'd0};
@@ -186,13 +220,13 @@ module eigen (
       d_re <= 39'sd0;
       d_im <= 39'sd0;
     end else begin
-      if (phase == 3'd2)
+      if (phase_load[2])
         t_re <= shift_result[19:0];
-      if (phase == 3'd3)
+      if (phase_load[3])
         t_im <= shift_result[19:0];
-      if (phase == 3'd4)
+      if (phase_load[4])
         d_re <= shift_result[38:0];
-      if (phase == 3'd5)
+      if (phase_load[5])
         d_im <= shift_result[38:0];
     end
   end
@@ -210,9 +244,9 @@ module eigen (
 
   always @(*) begin
     square_b_next = square_b;
-    if (phase == 3'd4)
+    if (phase_load[4])
       square_b_next = t_re - t_im;
-    else if (phase == 3'd6)
+    else if (phase_load[6])
       square_b_next = t_im;
   end
 
@@ -222,9 +256,9 @@ module eigen (
       square_b <= 21'sd0;
       square_half <= 11'sd0;
     end else begin
-      if (phase == 3'd4)
+      if (phase_load[4])
         square_a <= t_re + t_im;
-      else if (phase == 3'd6)
+      else if (phase_load[6])
         square_a <= t_re;
       square_b <= square_b_next;
       square_half <= phase[0] ? square_b_next[20:10] : {1'b0, square_b_next[9:0]};
@@ -249,13 +283,13 @@ module eigen (
       delta_re <= 42'sd0;
       delta_im <= 42'sd0;
     end else begin
-      if (phase == 3'd7)
+      if (phase_load[7])
         delta_re <= square_low - (d_re <<< 2);
-      if (phase == 3'd0)
+      if (phase_load[0])
         delta_re <= delta_re + square_high;
-      if (phase == 3'd1)
+      if (phase_load[1])
         delta_im <= (square_low <<< 1) - (d_im <<< 2);
-      if (phase == 3'd2)
+      if (phase_load[2])
         delta_im <= delta_im + (square_high <<< 1);
     end
   end
@@ -268,7 +302,7 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       delta_shift <= 4'd0;
-    else if (phase == 3'd3)
+    else if (phase_load[3])
       delta_shift <= (delta_bits > 6'd16) ? delta_excess[4:1] : 4'd0;
   end
 
@@ -281,7 +315,7 @@ module eigen (
     if (!rst_n) begin
       delta_n_re <= 18'sd0;
       delta_n_im <= 18'sd0;
-    end else if (phase == 3'd4) begin
+    end else if (phase_load[4]) begin
       delta_n_re <= delta_re_shifted[17:0];
       delta_n_im <= delta_im_shifted[17:0];
     end
@@ -295,7 +329,7 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       d_shift <= 5'd0;
-    else if (phase == 3'd6)
+    else if (phase_load[6])
       d_shift <= (d_bits > 6'd17) ? d_excess[4:0] : 5'd0;
   end
 
@@ -308,7 +342,7 @@ module eigen (
     if (!rst_n) begin
       d_n_re <= 18'sd0;
       d_n_im <= 18'sd0;
-    end else if (phase == 3'd7) begin
+    end else if (phase_load[7]) begin
       d_n_re <= d_re_shifted[17:0];
       d_n_im <= d_im_shifted[17:0];
     end
@@ -323,7 +357,7 @@ module eigen (
   wire [4:0] flags_late;
 
   frame_delay #(.WIDTH(5), .STAGES(8)) u_flags_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd1), .d(flags), .q(flags_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[1]), .d(flags), .q(flags_late));
 
   // CORDIC
   // Entries: phase 4 D', phase 6 Delta, phase 0 rotation of T', phase 2 the larger root.
@@ -341,36 +375,10 @@ module eigen (
   wire [35:0] t_quarter_late;
   reg signed [17:0] theta_half;
   wire signed [17:0] theta_half_late;
-  reg signed [19:0] root_x;
-  reg signed [19:0] root_y;
   reg signed [17:0] root_z;
 
   frame_delay #(.WIDTH(36), .STAGES(3)) u_t_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd2), .d(t_quarter), .q(t_quarter_late));
-
-  always @(*) begin
-    if (phase_select[4]) begin
-      cordic_vectoring = 1'b1;
-      cordic_x = {{2{d_n_re[17]}}, d_n_re};
-      cordic_y = {{2{d_n_im[17]}}, d_n_im};
-      cordic_z = 18'sd0;
-    end else if (phase_select[6]) begin
-      cordic_vectoring = 1'b1;
-      cordic_x = {{2{delta_n_re[17]}}, delta_n_re};
-      cordic_y = {{2{delta_n_im[17]}}, delta_n_im};
-      cordic_z = 18'sd0;
-    end else if (phase_select[0]) begin
-      cordic_vectoring = 1'b0;
-      cordic_x = {{2{t_quarter_late[35]}}, t_quarter_late[35:18]};
-      cordic_y = {{2{t_quarter_late[17]}}, t_quarter_late[17:0]};
-      cordic_z = -theta_half;
-    end else begin
-      cordic_vectoring = 1'b1;
-      cordic_x = root_x;
-      cordic_y = root_y;
-      cordic_z = root_z;
-    end
-  end
+      .clk(clk), .rst_n(rst_n), .load(phase_load[2]), .d(t_quarter), .q(t_quarter_late));
 
   cordic u_cordic (
       .clk(clk),
@@ -415,29 +423,29 @@ module eigen (
       d_angle <= 18'sd0;
       d_log <= 17'd0;
     end else begin
-      if (phase == 3'd3)
+      if (phase_load[3])
         d_angle <= cordic_z_out;
-      if (phase == 3'd7)
+      if (phase_load[7])
         d_log <= log_result;
     end
   end
 
   frame_delay #(.WIDTH(18), .STAGES(4)) u_d_angle_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd3), .d(d_angle), .q(d_angle_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[3]), .d(d_angle), .q(d_angle_late));
 
   frame_delay #(.WIDTH(17), .STAGES(4)) u_d_log_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd7), .d(d_log), .q(d_log_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[7]), .d(d_log), .q(d_log_late));
 
   // ANGLE OF DELTA, CYCLE 29
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       theta_half <= 18'sd0;
-    else if (phase == 3'd5)
+    else if (phase_load[5])
       theta_half <= cordic_z_out >>> 1;
   end
 
   frame_delay #(.WIDTH(18), .STAGES(2)) u_theta_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd5), .d(theta_half), .q(theta_half_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[5]), .d(theta_half), .q(theta_half_late));
 
   // TURNED T', CYCLE 47
   reg signed [19:0] turned_re;
@@ -448,7 +456,7 @@ module eigen (
       turned_re <= 20'sd0;
       turned_im <= 20'sd0;
       root_z <= 18'sd0;
-    end else if (phase == 3'd7) begin
+    end else if (phase_load[7]) begin
       turned_re <= cordic_x_out;
       turned_im <= cordic_y_out;
       root_z <= theta_half_late + cordic_z_out;
@@ -461,7 +469,7 @@ module eigen (
   reg signed [34:0] root_product;
 
   frame_delay #(.WIDTH(4), .STAGES(4)) u_delta_shift_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd3), .d(delta_shift), .q(delta_shift_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[3]), .d(delta_shift), .q(delta_shift_late));
 
   // Constant factors are multiplied here rather than in a pipelined_multiplier, whose
   // operand registers would hide the constant from synthesis.
@@ -488,7 +496,7 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       root_gain <= 20'd0;
-    else if (phase == 3'd7)
+    else if (phase_load[7])
       root_gain <= root_shifted[19:0];
   end
 
@@ -500,7 +508,7 @@ module eigen (
     if (!rst_n) begin
       larger_re <= 21'sd0;
       larger_im <= 21'sd0;
-    end else if (phase == 3'd0) begin
+    end else if (phase_load[0]) begin
       if (turned_re[19]) begin
         larger_re <= $signed({1'b0, root_gain}) - turned_re;
         larger_im <= -turned_im;
@@ -522,17 +530,45 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       larger_shift <= 2'd0;
-      root_x <= 20'sd0;
-      root_y <= 20'sd0;
-    end else if (phase == 3'd1) begin
+    end else if (phase_load[1]) begin
       larger_shift <= larger_shift_next;
-      root_x <= larger_re_shifted[19:0];
-      root_y <= larger_im_shifted[19:0];
     end
   end
 
   frame_delay #(.WIDTH(2), .STAGES(2)) u_larger_shift_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd1), .d(larger_shift), .q(larger_shift_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[1]), .d(larger_shift), .q(larger_shift_late));
+
+  // CORDIC OPERANDS
+  // The operands of each entry are registered in the odd phase before it, so the entry
+  // select and the turn by pi in the CORDIC start from flops.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_vectoring <= 1'b0;
+      cordic_x <= 20'sd0;
+      cordic_y <= 20'sd0;
+      cordic_z <= 18'sd0;
+    end else if (phase_select[3]) begin
+      cordic_vectoring <= 1'b1;
+      cordic_x <= {{2{d_n_re[17]}}, d_n_re};
+      cordic_y <= {{2{d_n_im[17]}}, d_n_im};
+      cordic_z <= 18'sd0;
+    end else if (phase_select[5]) begin
+      cordic_vectoring <= 1'b1;
+      cordic_x <= {{2{delta_n_re[17]}}, delta_n_re};
+      cordic_y <= {{2{delta_n_im[17]}}, delta_n_im};
+      cordic_z <= 18'sd0;
+    end else if (phase_select[7]) begin
+      cordic_vectoring <= 1'b0;
+      cordic_x <= {{2{t_quarter_late[35]}}, t_quarter_late[35:18]};
+      cordic_y <= {{2{t_quarter_late[17]}}, t_quarter_late[17:0]};
+      cordic_z <= -theta_half;
+    end else if (phase_select[1]) begin
+      cordic_vectoring <= 1'b1;
+      cordic_x <= larger_re_shifted[19:0];
+      cordic_y <= larger_im_shifted[19:0];
+      cordic_z <= root_z;
+    end
+  end
 
   // RETARDANCE, CYCLES 65 AND 66
   reg signed [17:0] ret_angle;
@@ -544,9 +580,9 @@ module eigen (
       ret_angle <= 18'sd0;
       ret <= 16'd0;
     end else begin
-      if (phase == 3'd1)
+      if (phase_load[1])
         ret_angle <= (cordic_z_out <<< 1) - d_angle_late;
-      if (phase == 3'd2)
+      if (phase_load[2])
         ret <= ret_rounded[17:2];
     end
   end
@@ -555,7 +591,7 @@ module eigen (
   wire [4:0] d_shift_late;
 
   frame_delay #(.WIDTH(5), .STAGES(7)) u_d_shift_delay (
-      .clk(clk), .rst_n(rst_n), .load(phase == 3'd6), .d(d_shift), .q(d_shift_late));
+      .clk(clk), .rst_n(rst_n), .load(phase_load[6]), .d(d_shift), .q(d_shift_late));
 
   wire signed [21:0] exponent_term = $signed({19'd0, larger_shift_late, 1'b0}) - $signed({17'd0, d_shift_late});
   reg signed [21:0] ratio;
@@ -563,7 +599,7 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ratio <= 22'sd0;
-    else if (phase == 3'd5)
+    else if (phase_load[5])
       ratio <= $signed({4'd0, log_result, 1'b0}) - $signed({5'd0, d_log_late})
                + (exponent_term <<< 12) - $signed({10'd0, GAIN_OFFSET});
   end
@@ -574,7 +610,7 @@ module eigen (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ratio_magnitude <= 22'sd0;
-    else if (phase == 3'd6)
+    else if (phase_load[6])
       ratio_magnitude <= ratio[21] ? -ratio : ratio;
   end
 
@@ -634,8 +670,8 @@ module eigen (
       out_index <= 9'd0;
       out_result <= 32'd0;
     end else begin
-      out_valid <= (phase == 3'd1) && live_late;
-      if (phase == 3'd1) begin
+      out_valid <= (phase_load[1]) && live_late;
+      if (phase_load[1]) begin
         out_index <= segment_late[8:0];
         out_result <= {ret_final, pdl_final};
       end
