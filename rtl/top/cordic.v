@@ -46,19 +46,16 @@ module cordic (
   reg signed [19:0] entry_x;
   reg signed [19:0] entry_y;
   reg signed [17:0] entry_z;
-  reg entry_vectoring;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_x <= 20'sd0;
       entry_y <= 20'sd0;
       entry_z <= 18'sd0;
-      entry_vectoring <= 1'b0;
     end else begin
       entry_x <= flip ? -x_in : x_in;
       entry_y <= flip ? -y_in : y_in;
       entry_z <= flip ? z_in + 18'sh20000 : z_in;
-      entry_vectoring <= vectoring;
     end
   end
 
@@ -82,14 +79,20 @@ module cordic (
       entry_live <= enter;
   end
 
-  // The loop-back select is registered from the inputs of the last stage.
+  // The loop-back select and the mode of stage 0 are registered from the inputs of the
+  // last stage, because the mode sets the direction of every stage 0 adder.
+  wire loop_back_next = live_chain[STAGES-1] & ~second_chain[STAGES-1];
   reg loop_back;
+  reg start_vectoring;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       loop_back <= 1'b0;
-    else
-      loop_back <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
+      start_vectoring <= 1'b0;
+    end else begin
+      loop_back <= loop_back_next;
+      start_vectoring <= loop_back_next ? vectoring_chain[STAGES-1] : vectoring;
+    end
   end
 
   // SELECT COPIES
@@ -112,7 +115,7 @@ module cordic (
         if (!rst_n)
           shift_copy <= 1'b0;
         else
-          shift_copy <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
+          shift_copy <= loop_back_next;
       end
 
       (* keep *)
@@ -120,7 +123,7 @@ module cordic (
         if (!rst_n)
           entry_copy <= 1'b0;
         else
-          entry_copy <= live_chain[STAGES-1] & ~second_chain[STAGES-1];
+          entry_copy <= loop_back_next;
       end
 
       assign loop_back_select[c] = shift_copy;
@@ -137,7 +140,7 @@ module cordic (
                        entry_select[2] ? y_chain[STAGES][9:0] : entry_y[9:0]};
   assign z_chain[0] = {entry_select[5] ? z_chain[STAGES][17:9] : entry_z[17:9],
                        entry_select[4] ? z_chain[STAGES][8:0] : entry_z[8:0]};
-  assign vectoring_chain[0] = loop_back ? vectoring_chain[STAGES] : entry_vectoring;
+  assign vectoring_chain[0] = start_vectoring;
   assign second_chain[0] = loop_back;
   assign live_chain[0] = loop_back | entry_live;
 
