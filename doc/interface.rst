@@ -287,7 +287,10 @@ Resets
      - the ``reg_clk``-side request flag
      - everything else, including the payload registers
 
-Both resets assert at once and release through two-flop synchronizers. 100 ns is two
+Both resets assert at once and release through two-flop synchronizers. The partitions'
+core reset passes a second two-flop stage next to the clock root, so the partitions
+leave reset two ``clk`` cycles after the top's core logic, long before the first sweep
+can reach them. 100 ns is two
 ``reg_clk`` periods and covers both synchronizers and the register-port handshake. While
 either reset is low, ``reg_ack`` is low; while ``rst_n`` is low, ``res_valid`` is low and
 ``adc_valid`` is ignored. After ``rst_n`` a sweep is taken only from the first

@@ -7,7 +7,7 @@
 
 OPENROAD_STAGE = $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
-PHYS_COMMON := flow/settings_common.tcl flow/scan.tcl flow/checks.tcl flow/phys.mk
+PHYS_COMMON := flow/settings_common.tcl flow/scan.tcl flow/checks.tcl
 
 # Runs one stage script with its log next to the database; a failure prints the log's end.
 # The scripts take their folders from the environment, so that BUILD may be moved.
@@ -147,7 +147,7 @@ $(2)/6_grt.hash: $(2)/5_cts.odb FORCE
 $(2)/6_grt.odb: $(2)/6_grt.hash
 	$$(call run_stage,flow/global_route.tcl,$(2)/6_grt,LEVEL=$(1) $(3))
 	@cat $(2)/6_grt_repaired.rpt
-	@grep -A8 'Final congestion report' $(2)/6_grt.log | tail -1
+	@grep -A12 'Final congestion report' $(2)/6_grt.log | grep '^Total' | tail -1
 
 $(2)/7_route.hash: $(2)/6_grt.odb FORCE
 	$$(call stamp,$$@,$$< $(5) flow/detail_route.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))

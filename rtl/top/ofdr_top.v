@@ -41,6 +41,24 @@ module ofdr_top #(
         .rst_n_out (core_rst_n)
     );
 
+    // PARTITION RESETS
+    // Each partition's reset is registered again next to the root, so that its long wire
+    // starts from a flop of its own rather than from the core reset tree. The partitions
+    // leave reset two cycles after the top's core logic.
+    wire [3:0] chan_rst_n;
+
+    genvar chan_index;
+    generate
+        for (chan_index = 0; chan_index < 4; chan_index = chan_index + 1) begin : g_chan_reset
+            reset_sync u_reset (
+                .clk       (clk),
+                .rst_n     (core_rst_n),
+                .test_mode (test_mode),
+                .rst_n_out (chan_rst_n[chan_index])
+            );
+        end
+    endgenerate
+
     // CLOCK GATES
     wire [3:0] feed_gate_enable;
     wire       front_gate_enable;
@@ -225,7 +243,7 @@ module ofdr_top #(
     wire [3:0]   sts_error;
 
     ofdr_chan u_chan0 (
-        .clk (feed_clk[0]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
+        .clk (feed_clk[0]), .rst_n (chan_rst_n[0]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
         .smp_valid (smp_valid[0]), .smp_data (smp_data[13:0]),
         .pos_valid (pos_valid[0]), .pos_frac (pos_frac[5:0]), .pos_coef (pos_coef[15:0]),
@@ -235,7 +253,7 @@ module ofdr_top #(
     );
 
     ofdr_chan u_chan1 (
-        .clk (feed_clk[1]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
+        .clk (feed_clk[1]), .rst_n (chan_rst_n[1]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
         .smp_valid (smp_valid[1]), .smp_data (smp_data[27:14]),
         .pos_valid (pos_valid[1]), .pos_frac (pos_frac[11:6]), .pos_coef (pos_coef[31:16]),
@@ -245,7 +263,7 @@ module ofdr_top #(
     );
 
     ofdr_chan u_chan2 (
-        .clk (feed_clk[2]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
+        .clk (feed_clk[2]), .rst_n (chan_rst_n[2]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
         .smp_valid (smp_valid[2]), .smp_data (smp_data[41:28]),
         .pos_valid (pos_valid[2]), .pos_frac (pos_frac[17:12]), .pos_coef (pos_coef[47:32]),
@@ -255,7 +273,7 @@ module ofdr_top #(
     );
 
     ofdr_chan u_chan3 (
-        .clk (feed_clk[3]), .rst_n (core_rst_n), .test_mode (test_mode), .scan_en (scan_en),
+        .clk (feed_clk[3]), .rst_n (chan_rst_n[3]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[15:12]), .scan_out (scan_out[15:12]),
         .smp_valid (smp_valid[3]), .smp_data (smp_data[55:42]),
         .pos_valid (pos_valid[3]), .pos_frac (pos_frac[23:18]), .pos_coef (pos_coef[63:48]),
