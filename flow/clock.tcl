@@ -97,3 +97,53 @@ proc write_stage_report {path} {
     puts $report "cell_area_um2 [format %.0f [cell_area_um2]]"
     close $report
 }
+
+# LEGALIZATION HELP
+
+# Repair puts new buffers on the straight line of their net, which at the top can lie
+# over a partition or an SRAM, far from any row. Such cells are moved just outside the
+# macro's nearest edge before they are legalized.
+proc pull_cells_off_macros {{margin_um 2.0}} {
+    set block [ord::get_db_block]
+    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+            if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+                continue
+            }
+            set distances [list [expr {$x - $x1}] [expr {$x2 - $x}] [expr {$y - $y1}] [expr {$y2 - $y}]]
+            set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+            switch $side {
+                0 { set x [expr {$x1 - $margin - [[$inst getMaster] getWidth]}] }
+                1 { set x [expr {$x2 + $margin}] }
+                2 { set y [expr {$y1 - $margin - [[$inst getMaster] getHeight]}] }
+                3 { set y [expr {$y2 + $margin}] }
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+    puts "cells moved off macros: $moved"
+}
+
+# A failed legalization leaves its database behind for the layout viewer.
+proc legalize {db_path} {
+    pull_cells_off_macros
+    if {[catch {detailed_placement {*}$::detail_place_args} message]} {
+        write_db $db_path
+        error "$message (database in $db_path)"
+    }
+}

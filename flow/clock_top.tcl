@@ -99,6 +99,7 @@ proc before_clock_tree {} {
         $iterm disconnect
         incr index
     }
+    pull_cells_off_macros
     detailed_placement {*}$::detail_place_args
     puts "feed gates at the centre, clock pins detached: [llength $feed_clock_pins]"
 }
@@ -203,6 +204,7 @@ proc after_clock_tree {} {
         }
         puts "u_chan$index feed: [format %.0f [expr {$distance / 1000.0}]] um, $buffers buffers"
     }
+    pull_cells_off_macros
     detailed_placement {*}$::detail_place_args
 
     # Balance: delay the top tree or the feed branch, whichever is early. Each new cell
@@ -225,6 +227,7 @@ proc after_clock_tree {} {
             set feed_entries [list [input_iterm $cell]]
         }
         incr added
+        pull_cells_off_macros
         detailed_placement {*}$::detail_place_args
         lassign [clock_arrivals] top partitions
         set partition [mean $partitions]
@@ -249,6 +252,7 @@ proc after_clock_tree {} {
         set cell [insert_cell_before $master $branch_net $loads $root_x [expr {$root_y - [dbu 3.78]}] trunk_delay]
         set branch_net [[output_iterm $cell] getNet]
         incr added
+        pull_cells_off_macros
         detailed_placement {*}$::detail_place_args
         lassign [clock_arrivals] top partitions
         set mean [expr {($top + [mean $partitions]) / 2}]

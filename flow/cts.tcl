@@ -49,15 +49,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $build_dir/5_cts_skew_before_repair.rpt
 
+write_stage $build_dir/5_cts_tree.odb
+if {[env_or STOP_AFTER ""] eq "clock_tree"} {
+    exit
+}
+
 # TIMING REPAIR
 
 # The scan enable is released so that the shift paths get hold repair as well.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement {*}$detail_place_args
+legalize $build_dir/5_cts_failed.odb
 check_placement -verbose
 global_connect
 check_supplies

@@ -25,10 +25,10 @@ write_stage_report $build_dir/6_grt.rpt
 # routes are fixed. The scan enable is free again for the shift paths.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement {*}$detail_place_args
+legalize $build_dir/6_grt_failed.odb
 
 # A whole global route takes seconds here, and the incremental one ended congested
 # where a whole one has no overflow.

@@ -178,10 +178,10 @@ $(2)/final.gds: $(2)/final.odb $(2)/klayout.lyt $(7)
 	@echo "klayout def2stream -> $$@"
 	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 		$(KLAYOUT) -zz -rd design_name=ofdr_$(1) -rd in_def=$(2)/final.def \
-		-rd in_files="$(KIT_GDS) $(7)" -rd seal_file="" -rd out_file=$$@.tmp \
+		-rd in_files="$(KIT_GDS) $(7)" -rd seal_file="" -rd out_file=$(2)/final_stream.gds \
 		-rd tech_file=$(2)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/final_gds.log 2>&1 \
 		|| { tail -20 $(2)/final_gds.log; exit 1; }
-	@mv $$@.tmp $$@
+	@mv $(2)/final_stream.gds $$@
 endef
 
 $(eval $(call route_stages,chan,$(CHAN_DIR),$(CHAN_STAGE_ENV),$(CHAN_SDC) $(CHAN_SETTINGS),,,))

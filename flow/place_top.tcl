@@ -35,6 +35,9 @@ if {[env_or STOP_AFTER ""] eq "global_place"} {
 
 # REPAIR AND LEGALIZATION
 
+# Every switching port gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # The functional SDC holds scan_en at 0, and repair_design leaves a constant net alone;
 # the enable is released for the repair so that its fanout of every scan flop is buffered.
 estimate_parasitics -placement

@@ -138,4 +138,7 @@ proc write_stage {db_path} {
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.05
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance that the
+# flow's estimates use, so setup is repaired with margin.
+set setup_margin 0.15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

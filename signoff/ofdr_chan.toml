@@ -103,3 +103,10 @@ reason = "scan flops and chains are inserted after synthesis, before placement"
 
 [power]
 workload = "test=workload"
+
+# PORTS KEPT FOR THE SCAN INTERFACE
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or reset synchronizer, so test mode changes nothing inside it; the port is kept so that every level has the same scan interface"
