@@ -543,53 +543,96 @@ module jones (
     endcase
   end
 
-  // Each subtract control is registered twice, one copy for each half of its adder.
-  (* keep *) reg det_subtract;
-  (* keep *) reg det_subtract_high;
-  (* keep *) reg trace_re_subtract;
-  (* keep *) reg trace_re_subtract_high;
-  (* keep *) reg trace_im_subtract;
-  (* keep *) reg trace_im_subtract_high;
+  // Each subtract control is registered four times, one copy for each nine-bit slice
+  // of its adder, because a single copy drove the whole width through a buffer tree.
+  (* keep *) reg det_subtract_slice0;
+  (* keep *) reg det_subtract_slice1;
+  (* keep *) reg det_subtract_slice2;
+  (* keep *) reg det_subtract_slice3;
+  (* keep *) reg trace_re_subtract_slice0;
+  (* keep *) reg trace_re_subtract_slice1;
+  (* keep *) reg trace_re_subtract_slice2;
+  (* keep *) reg trace_re_subtract_slice3;
+  (* keep *) reg trace_im_subtract_slice0;
+  (* keep *) reg trace_im_subtract_slice1;
+  (* keep *) reg trace_im_subtract_slice2;
+  (* keep *) reg trace_im_subtract_slice3;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      det_subtract <= 1'b0;
+      det_subtract_slice0 <= 1'b0;
     else
-      det_subtract <= det_subtract_next;
+      det_subtract_slice0 <= det_subtract_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      det_subtract_high <= 1'b0;
+      det_subtract_slice1 <= 1'b0;
     else
-      det_subtract_high <= det_subtract_next;
+      det_subtract_slice1 <= det_subtract_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      trace_re_subtract <= 1'b0;
+      det_subtract_slice2 <= 1'b0;
     else
-      trace_re_subtract <= trace_re_subtract_next;
+      det_subtract_slice2 <= det_subtract_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      trace_re_subtract_high <= 1'b0;
+      det_subtract_slice3 <= 1'b0;
     else
-      trace_re_subtract_high <= trace_re_subtract_next;
+      det_subtract_slice3 <= det_subtract_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      trace_im_subtract <= 1'b0;
+      trace_re_subtract_slice0 <= 1'b0;
     else
-      trace_im_subtract <= trace_im_subtract_next;
+      trace_re_subtract_slice0 <= trace_re_subtract_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      trace_im_subtract_high <= 1'b0;
+      trace_re_subtract_slice1 <= 1'b0;
     else
-      trace_im_subtract_high <= trace_im_subtract_next;
+      trace_re_subtract_slice1 <= trace_re_subtract_next;
 
-  // Subtraction adds the one's complement with a carry in, so each sum is one adder.
-  // A sum that restarts in the next cycle is cleared as it is registered, which keeps
-  // the restart select off the adder inputs.
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_re_subtract_slice2 <= 1'b0;
+    else
+      trace_re_subtract_slice2 <= trace_re_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_re_subtract_slice3 <= 1'b0;
+    else
+      trace_re_subtract_slice3 <= trace_re_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_im_subtract_slice0 <= 1'b0;
+    else
+      trace_im_subtract_slice0 <= trace_im_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_im_subtract_slice1 <= 1'b0;
+    else
+      trace_im_subtract_slice1 <= trace_im_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_im_subtract_slice2 <= 1'b0;
+    else
+      trace_im_subtract_slice2 <= trace_im_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      trace_im_subtract_slice3 <= 1'b0;
+    else
+      trace_im_subtract_slice3 <= trace_im_subtract_next;
+
+  // Subtraction adds the one's complement with the carry in below the least significant
+  // bit, so each sum is a single adder. A sum that restarts in the next cycle is cleared
+  // as it is registered, which keeps the restart select off the adder inputs.
   reg signed [33:0] det_base;
   reg signed [34:0] trace_re_base;
   reg signed [34:0] trace_im_base;
@@ -598,14 +641,24 @@ module jones (
   wire signed [33:0] det_extended = {{2{det_product[31]}}, det_product};
   wire signed [34:0] trace_re_extended = {{3{trace_re_product[31]}}, trace_re_product};
   wire signed [34:0] trace_im_extended = {{3{trace_im_product[31]}}, trace_im_product};
-  wire signed [33:0] det_addend = {det_extended[33:17] ^ {17{det_subtract_high}}, det_extended[16:0] ^ {17{det_subtract}}};
-  wire signed [34:0] trace_re_addend = {trace_re_extended[34:17] ^ {18{trace_re_subtract_high}},
-                                        trace_re_extended[16:0] ^ {17{trace_re_subtract}}};
-  wire signed [34:0] trace_im_addend = {trace_im_extended[34:17] ^ {18{trace_im_subtract_high}},
-                                        trace_im_extended[16:0] ^ {17{trace_im_subtract}}};
-  wire signed [33:0] det_next = det_base + det_addend + {33'd0, det_subtract};
-  wire signed [34:0] trace_re_next = trace_re_base + trace_re_addend + {34'd0, trace_re_subtract};
-  wire signed [34:0] trace_im_next = trace_im_base + trace_im_addend + {34'd0, trace_im_subtract};
+  wire signed [33:0] det_addend = {det_extended[33:27] ^ {7{det_subtract_slice3}},
+                                   det_extended[26:18] ^ {9{det_subtract_slice2}},
+                                   det_extended[17:9] ^ {9{det_subtract_slice1}},
+                                   det_extended[8:0] ^ {9{det_subtract_slice0}}};
+  wire signed [34:0] trace_re_addend = {trace_re_extended[34:27] ^ {8{trace_re_subtract_slice3}},
+                                        trace_re_extended[26:18] ^ {9{trace_re_subtract_slice2}},
+                                        trace_re_extended[17:9] ^ {9{trace_re_subtract_slice1}},
+                                        trace_re_extended[8:0] ^ {9{trace_re_subtract_slice0}}};
+  wire signed [34:0] trace_im_addend = {trace_im_extended[34:27] ^ {8{trace_im_subtract_slice3}},
+                                        trace_im_extended[26:18] ^ {9{trace_im_subtract_slice2}},
+                                        trace_im_extended[17:9] ^ {9{trace_im_subtract_slice1}},
+                                        trace_im_extended[8:0] ^ {9{trace_im_subtract_slice0}}};
+  wire [34:0] det_total = {det_base, 1'b1} + {det_addend, det_subtract_slice0};
+  wire [35:0] trace_re_total = {trace_re_base, 1'b1} + {trace_re_addend, trace_re_subtract_slice0};
+  wire [35:0] trace_im_total = {trace_im_base, 1'b1} + {trace_im_addend, trace_im_subtract_slice0};
+  wire signed [33:0] det_next = det_total[34:1];
+  wire signed [34:0] trace_re_next = trace_re_total[35:1];
+  wire signed [34:0] trace_im_next = trace_im_total[35:1];
 
   reg signed [33:0] det_re;
   reg signed [33:0] det_im;
@@ -739,61 +792,113 @@ module jones (
       .clk(clk), .rst_n(rst_n), .a(dm_a), .b(dm_b), .product(dm_product));
 
   // Product of operand phase p arrives in phase p + 2; controls by that arrival phase.
-  // Each control is registered twice, one copy for each half of the sum.
   wire dm_restart_next = (phase_next == 3'd1) || (phase_next == 3'd5);
   wire dm_subtract_next = (phase_next == 3'd3) || (phase_next == 3'd4);
   wire dm_shift_next = ~phase_next[0];
-  (* keep *) reg dm_restart;
-  (* keep *) reg dm_restart_high;
-  (* keep *) reg dm_subtract;
-  (* keep *) reg dm_subtract_high;
-  (* keep *) reg dm_shift;
-  (* keep *) reg dm_shift_high;
+
+  // Each control is registered four times, one copy for each nine-bit slice of the sum.
+  (* keep *) reg dm_restart_slice0;
+  (* keep *) reg dm_restart_slice1;
+  (* keep *) reg dm_restart_slice2;
+  (* keep *) reg dm_restart_slice3;
+  (* keep *) reg dm_subtract_slice0;
+  (* keep *) reg dm_subtract_slice1;
+  (* keep *) reg dm_subtract_slice2;
+  (* keep *) reg dm_subtract_slice3;
+  (* keep *) reg dm_shift_slice0;
+  (* keep *) reg dm_shift_slice1;
+  (* keep *) reg dm_shift_slice2;
+  (* keep *) reg dm_shift_slice3;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      dm_restart <= 1'b0;
+      dm_restart_slice0 <= 1'b0;
     else
-      dm_restart <= dm_restart_next;
+      dm_restart_slice0 <= dm_restart_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      dm_restart_high <= 1'b0;
+      dm_restart_slice1 <= 1'b0;
     else
-      dm_restart_high <= dm_restart_next;
+      dm_restart_slice1 <= dm_restart_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      dm_subtract <= 1'b0;
+      dm_restart_slice2 <= 1'b0;
     else
-      dm_subtract <= dm_subtract_next;
+      dm_restart_slice2 <= dm_restart_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      dm_subtract_high <= 1'b0;
+      dm_restart_slice3 <= 1'b0;
     else
-      dm_subtract_high <= dm_subtract_next;
+      dm_restart_slice3 <= dm_restart_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      dm_shift <= 1'b0;
+      dm_subtract_slice0 <= 1'b0;
     else
-      dm_shift <= dm_shift_next;
+      dm_subtract_slice0 <= dm_subtract_next;
 
   (* keep *) always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      dm_shift_high <= 1'b0;
+      dm_subtract_slice1 <= 1'b0;
     else
-      dm_shift_high <= dm_shift_next;
+      dm_subtract_slice1 <= dm_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_subtract_slice2 <= 1'b0;
+    else
+      dm_subtract_slice2 <= dm_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_subtract_slice3 <= 1'b0;
+    else
+      dm_subtract_slice3 <= dm_subtract_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_shift_slice0 <= 1'b0;
+    else
+      dm_shift_slice0 <= dm_shift_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_shift_slice1 <= 1'b0;
+    else
+      dm_shift_slice1 <= dm_shift_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_shift_slice2 <= 1'b0;
+    else
+      dm_shift_slice2 <= dm_shift_next;
+
+  (* keep *) always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      dm_shift_slice3 <= 1'b0;
+    else
+      dm_shift_slice3 <= dm_shift_next;
 
   reg signed [36:0] dm_sum;
   wire signed [36:0] dm_shifted = {dm_product, 9'd0};
   wire signed [36:0] dm_extended = {{9{dm_product[27]}}, dm_product};
-  wire signed [36:0] dm_base = {dm_restart_high ? 19'd0 : dm_sum[36:18], dm_restart ? 18'd0 : dm_sum[17:0]};
-  wire signed [36:0] dm_term = {dm_shift_high ? dm_shifted[36:18] : dm_extended[36:18],
-                                dm_shift ? dm_shifted[17:0] : dm_extended[17:0]};
-  wire signed [36:0] dm_addend = {dm_term[36:18] ^ {19{dm_subtract_high}}, dm_term[17:0] ^ {18{dm_subtract}}};
-  wire signed [36:0] dm_next = dm_base + dm_addend + {36'd0, dm_subtract};
+  wire signed [36:0] dm_base = {dm_restart_slice3 ? 10'd0 : dm_sum[36:27],
+                                dm_restart_slice2 ? 9'd0 : dm_sum[26:18],
+                                dm_restart_slice1 ? 9'd0 : dm_sum[17:9],
+                                dm_restart_slice0 ? 9'd0 : dm_sum[8:0]};
+  wire signed [36:0] dm_term = {dm_shift_slice3 ? dm_shifted[36:27] : dm_extended[36:27],
+                                dm_shift_slice2 ? dm_shifted[26:18] : dm_extended[26:18],
+                                dm_shift_slice1 ? dm_shifted[17:9] : dm_extended[17:9],
+                                dm_shift_slice0 ? dm_shifted[8:0] : dm_extended[8:0]};
+  wire signed [36:0] dm_addend = {dm_term[36:27] ^ {10{dm_subtract_slice3}},
+                                  dm_term[26:18] ^ {9{dm_subtract_slice2}},
+                                  dm_term[17:9] ^ {9{dm_subtract_slice1}},
+                                  dm_term[8:0] ^ {9{dm_subtract_slice0}}};
+  wire [37:0] dm_total = {dm_base, 1'b1} + {dm_addend, dm_subtract_slice0};
+  wire signed [36:0] dm_next = dm_total[37:1];
   reg signed [36:0] dm_product_re;
 
   always @(posedge clk or negedge rst_n) begin

@@ -94,7 +94,29 @@ module kclk_tracker #(
     reg [15:0] sweep_step;
 
     wire [15:0] selected_phase = (tail_step | (AFTER > 0)) ? slot_phase : pair_phase;
-    wire [15:0] slot_delta     = selected_phase - prev_phase;
+
+    // With a phase history, the slot difference is formed a cycle ahead from the next
+    // values of both registers, so that STEP - delta is the only adder before p_less_one.
+    reg  [15:0] delta_ahead;
+    wire [15:0] history_shift_in;
+    wire [15:0] slot_phase_next = (pair_valid | tail_step) ? history_shift_in : history[HIST-1];
+    wire [15:0] prev_phase_next = p_valid ? p_phase : prev_phase;
+    wire [15:0] slot_delta      = (AFTER > 0) ? delta_ahead : selected_phase - prev_phase;
+
+    generate
+        if (HIST > 1) begin : deep
+            assign history_shift_in = history[HIST-2];
+        end else begin : shallow
+            assign history_shift_in = pair_phase;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            delta_ahead <= 16'd0;
+        else
+            delta_ahead <= slot_phase_next - prev_phase_next;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -263,7 +285,11 @@ module kclk_tracker #(
     wire [10:0] count_now  = x_state ? count1 : count0;
     wire        take_one   = x_live & x_one & ~x_three & eligible & (count_now < 11'd1024);
     wire        take_two   = x_live & x_two & ~x_three & eligible & (count_now < 11'd1023);
-    wire [10:0] count_next = count_now + {10'd0, take_one} + {10'd0, take_two};
+    wire [10:0] count_plus_one = count_now + 11'd1;
+    wire [10:0] count_plus_two = count_now + 11'd2;
+    wire [10:0] count_next = (take_one & take_two) ? count_plus_two
+                           : (take_one | take_two) ? count_plus_one
+                           : count_now;
     wire        jump       = x_live & x_three;
     wire        short      = x_live & ~jump & block_end & (count_next < 11'd1024);
     wire        first_point = take_one & (count_now == 11'd0);
