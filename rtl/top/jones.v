@@ -654,11 +654,21 @@ module jones (
                                         trace_im_extended[17:9] ^ {9{trace_im_subtract_slice1}},
                                         trace_im_extended[8:0] ^ {9{trace_im_subtract_slice0}}};
   wire [34:0] det_total = {det_base, 1'b1} + {det_addend, det_subtract_slice0};
-  wire [35:0] trace_re_total = {trace_re_base, 1'b1} + {trace_re_addend, trace_re_subtract_slice0};
-  wire [35:0] trace_im_total = {trace_im_base, 1'b1} + {trace_im_addend, trace_im_subtract_slice0};
   wire signed [33:0] det_next = det_total[34:1];
-  wire signed [34:0] trace_re_next = trace_re_total[35:1];
-  wire signed [34:0] trace_im_next = trace_im_total[35:1];
+
+  // Each trace sum is split at bit 18, and the carry out of the low half enters the high
+  // half one cycle later, so neither half is a full-width adder. The last carry of a bin
+  // is added to the registered trace in the next cycle, well before seg_t reads it.
+  reg trace_re_carry;
+  reg trace_im_carry;
+  reg trace_re_final_carry;
+  reg trace_im_final_carry;
+  wire [19:0] trace_re_low_total = {1'b0, trace_re_base[17:0], 1'b1} + {1'b0, trace_re_addend[17:0], trace_re_subtract_slice0};
+  wire [19:0] trace_im_low_total = {1'b0, trace_im_base[17:0], 1'b1} + {1'b0, trace_im_addend[17:0], trace_im_subtract_slice0};
+  wire [17:0] trace_re_high_total = {trace_re_base[34:18], 1'b1} + {trace_re_addend[34:18], trace_re_carry};
+  wire [17:0] trace_im_high_total = {trace_im_base[34:18], 1'b1} + {trace_im_addend[34:18], trace_im_carry};
+  wire signed [34:0] trace_re_next = {trace_re_high_total[17:1], trace_re_low_total[18:1]};
+  wire signed [34:0] trace_im_next = {trace_im_high_total[17:1], trace_im_low_total[18:1]};
 
   reg signed [33:0] det_re;
   reg signed [33:0] det_im;
@@ -674,16 +684,28 @@ module jones (
       det_im <= 34'sd0;
       trace_re <= 35'sd0;
       trace_im <= 35'sd0;
+      trace_re_carry <= 1'b0;
+      trace_im_carry <= 1'b0;
+      trace_re_final_carry <= 1'b0;
+      trace_im_final_carry <= 1'b0;
     end else begin
       det_base <= det_restart_coming ? 34'sd0 : det_next;
       trace_re_base <= trace_restart_coming ? 35'sd0 : trace_re_next;
       trace_im_base <= trace_restart_coming ? 35'sd0 : trace_im_next;
+      trace_re_carry <= trace_restart_coming ? 1'b0 : trace_re_low_total[19];
+      trace_im_carry <= trace_restart_coming ? 1'b0 : trace_im_low_total[19];
       if (phase == 3'd7)
         det_re <= det_next;
       if (phase == 3'd3) begin
         det_im <= det_next;
         trace_re <= trace_re_next;
         trace_im <= trace_im_next;
+        trace_re_final_carry <= trace_re_low_total[19];
+        trace_im_final_carry <= trace_im_low_total[19];
+      end
+      if (phase == 3'd4) begin
+        trace_re[34:18] <= trace_re[34:18] + {16'd0, trace_re_final_carry};
+        trace_im[34:18] <= trace_im[34:18] + {16'd0, trace_im_final_carry};
       end
     end
   end
