@@ -46,6 +46,8 @@ module cordic (
   reg signed [19:0] entry_x;
   reg signed [19:0] entry_y;
   reg signed [17:0] entry_z;
+  wire signed [19:0] entry_y_next = flip ? -y_in : y_in;
+  wire signed [17:0] entry_z_next = flip ? z_in + 18'sh20000 : z_in;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,8 +56,8 @@ module cordic (
       entry_z <= 18'sd0;
     end else begin
       entry_x <= flip ? -x_in : x_in;
-      entry_y <= flip ? -y_in : y_in;
-      entry_z <= flip ? z_in + 18'sh20000 : z_in;
+      entry_y <= entry_y_next;
+      entry_z <= entry_z_next;
     end
   end
 
@@ -133,6 +135,39 @@ module cordic (
 
   assign select_chain[0] = loop_back_select;
 
+  // DIRECTION COPIES
+  // Synthesis merges the two adders of each variable into one, so the direction of a stage
+  // inverts an operand and enters the carry. It is therefore registered a cycle ahead, from
+  // the sums that load the stage, in kept copies per half of x, y and z (x low, x high,
+  // y low, y high, z low, z high). The x and z copies hold counterclockwise, the y copies
+  // its inverse, so every copy is the subtract of its adder half.
+  wire [STAGES-1:0] counterclockwise_next;
+  wire [COPIES-1:0] subtract_chain [0:STAGES-1];
+  // The entry signs after the turn by pi are taken without waiting for the negation.
+  wire entry_y_sign = y_in[19] ^ (flip & |y_in[18:0]);
+  wire entry_z_sign = z_in[17] ^ flip;
+  wire entry_counterclockwise = vectoring ? entry_y_sign : ~entry_z_sign;
+
+  genvar s;
+  generate
+    for (s = 0; s < STAGES; s = s + 1) begin : direction
+      for (c = 0; c < COPIES; c = c + 1) begin : copy
+        localparam INVERT = c / 2 == 1;
+        reg subtract;
+
+        (* keep *)
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
+            subtract <= !INVERT;
+          else
+            subtract <= counterclockwise_next[s] ^ INVERT;
+        end
+
+        assign subtract_chain[s][c] = subtract;
+      end
+    end
+  endgenerate
+
   // ENTRY SELECT
   assign x_chain[0] = {entry_select[1] ? x_chain[STAGES][19:10] : entry_x[19:10],
                        entry_select[0] ? x_chain[STAGES][9:0] : entry_x[9:0]};
@@ -151,7 +186,7 @@ module cordic (
       wire signed [17:0] z = z_chain[i];
       wire second = second_chain[i];
       wire [COPIES-1:0] select = select_chain[i];
-      wire counterclockwise = vectoring_chain[i] ? y[19] : ~z[17];
+      wire [COPIES-1:0] subtract = subtract_chain[i];
       wire signed [19:0] x_near = x >>> i;
       wire signed [19:0] x_far = x >>> (i + STAGES);
       wire signed [19:0] y_near = y >>> i;
@@ -164,14 +199,29 @@ module cordic (
                                       select[2] ? y_far[9:0] : y_near[9:0]};
       wire [17:0] angle = {select[5] ? angle_far[17:9] : angle_near[17:9],
                            select[4] ? angle_far[8:0] : angle_near[8:0]};
-      // Both directions are summed and the direction selects after the adders, because it
-      // is known late and drives every bit.
-      wire signed [19:0] x_counterclockwise = x - y_shifted;
-      wire signed [19:0] x_clockwise = x + y_shifted;
-      wire signed [19:0] y_counterclockwise = y + x_shifted;
-      wire signed [19:0] y_clockwise = y - x_shifted;
-      wire signed [17:0] z_counterclockwise = z - angle;
-      wire signed [17:0] z_clockwise = z + angle;
+
+      // ADD OR SUBTRACT
+      // The appended low bits carry the subtract into the sum.
+      wire [19:0] x_invert = {{10{subtract[1]}}, {10{subtract[0]}}};
+      wire [19:0] y_invert = {{10{subtract[3]}}, {10{subtract[2]}}};
+      wire [17:0] z_invert = {{9{subtract[5]}}, {9{subtract[4]}}};
+      wire [20:0] x_sum = {x, 1'b1} + {y_shifted ^ x_invert, subtract[0]};
+      wire [20:0] y_sum = {y, 1'b1} + {x_shifted ^ y_invert, subtract[2]};
+      wire [18:0] z_sum = {z, 1'b1} + {angle ^ z_invert, subtract[4]};
+      wire signed [19:0] x_value = x_sum[20:1];
+      wire signed [19:0] y_value = y_sum[20:1];
+      wire signed [17:0] z_value = z_sum[18:1];
+
+      // NEXT DIRECTION
+      wire counterclockwise_following = vectoring_chain[i] ? y_value[19] : ~z_value[17];
+
+      if (i < STAGES - 1) begin : following
+        assign counterclockwise_next[i+1] = counterclockwise_following;
+      end else begin : wrap
+        assign counterclockwise_next[0] = loop_back_next ? counterclockwise_following
+                                                         : entry_counterclockwise;
+      end
+
       reg signed [19:0] x_next;
       reg signed [19:0] y_next;
       reg signed [17:0] z_next;
@@ -188,9 +238,9 @@ module cordic (
           second_next <= 1'b0;
           live_next <= 1'b0;
         end else begin
-          x_next <= counterclockwise ? x_counterclockwise : x_clockwise;
-          y_next <= counterclockwise ? y_counterclockwise : y_clockwise;
-          z_next <= counterclockwise ? z_counterclockwise : z_clockwise;
+          x_next <= x_value;
+          y_next <= y_value;
+          z_next <= z_value;
           vectoring_next <= vectoring_chain[i];
           second_next <= second;
           live_next <= live_chain[i];

@@ -239,8 +239,7 @@ module eigen (
   reg signed [20:0] square_a;
   reg signed [20:0] square_b;
   reg signed [20:0] square_b_next;
-  reg signed [10:0] square_half;
-  wire signed [31:0] square_product;
+  wire [21:0] square_halves;
 
   always @(*) begin
     square_b_next = square_b;
@@ -254,24 +253,56 @@ module eigen (
     if (!rst_n) begin
       square_a <= 21'sd0;
       square_b <= 21'sd0;
-      square_half <= 11'sd0;
     end else begin
       if (phase_load[4])
         square_a <= t_re + t_im;
       else if (phase_load[6])
         square_a <= t_re;
       square_b <= square_b_next;
-      square_half <= phase[0] ? square_b_next[20:10] : {1'b0, square_b_next[9:0]};
     end
   end
 
-  pipelined_multiplier #(.A_WIDTH(11), .B_WIDTH(21)) u_square (
-      .clk(clk),
-      .rst_n(rst_n),
-      .a(square_half),
-      .b(square_a),
-      .product(square_product)
-  );
+  // The half is held in two kept copies, one for each half of square_a, so that no bit
+  // drives both partial products through one buffer tree.
+  genvar q;
+  generate
+    for (q = 0; q < 2; q = q + 1) begin : square_copy
+      reg [10:0] half;
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          half <= 11'd0;
+        else
+          half <= phase[0] ? square_b_next[20:10] : {1'b0, square_b_next[9:0]};
+      end
+
+      assign square_halves[q*11 +: 11] = half;
+    end
+  endgenerate
+
+  // SQUARE PRODUCTS
+  // The partial products of the two halves of square_a in the first cycle, their sum in
+  // the second.
+  wire signed [10:0] half_by_low = square_halves[10:0];
+  wire signed [10:0] half_by_high = square_halves[21:11];
+  wire signed [10:0] square_a_low = {1'b0, square_a[9:0]};
+  wire signed [10:0] square_a_high = square_a[20:10];
+  reg signed [21:0] partial_low;
+  reg signed [21:0] partial_high;
+  reg signed [31:0] square_product;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low <= 22'sd0;
+      partial_high <= 22'sd0;
+      square_product <= 32'sd0;
+    end else begin
+      partial_low <= half_by_low * square_a_low;
+      partial_high <= half_by_high * square_a_high;
+      square_product <= (partial_high <<< 10) + partial_low;
+    end
+  end
 
   wire signed [41:0] square_low = square_product;
   wire signed [41:0] square_high = {square_product, 10'd0};
