@@ -282,25 +282,34 @@ module eigen (
   endgenerate
 
   // SQUARE PRODUCTS
-  // The partial products of the two halves of square_a in the first cycle, their sum in
-  // the second.
-  wire signed [10:0] half_by_low = square_halves[10:0];
-  wire signed [10:0] half_by_high = square_halves[21:11];
+  // Four narrow products from five or six bits of the half in the first cycle, their sum
+  // in the second.
+  wire signed [5:0] half_low_by_low = {1'b0, square_halves[4:0]};
+  wire signed [5:0] half_high_by_low = square_halves[10:5];
+  wire signed [5:0] half_low_by_high = {1'b0, square_halves[15:11]};
+  wire signed [5:0] half_high_by_high = square_halves[21:16];
   wire signed [10:0] square_a_low = {1'b0, square_a[9:0]};
   wire signed [10:0] square_a_high = square_a[20:10];
-  reg signed [21:0] partial_low;
-  reg signed [21:0] partial_high;
+  reg signed [16:0] partial_low_low;
+  reg signed [16:0] partial_high_low;
+  reg signed [16:0] partial_low_high;
+  reg signed [16:0] partial_high_high;
   reg signed [31:0] square_product;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_low <= 22'sd0;
-      partial_high <= 22'sd0;
+      partial_low_low <= 17'sd0;
+      partial_high_low <= 17'sd0;
+      partial_low_high <= 17'sd0;
+      partial_high_high <= 17'sd0;
       square_product <= 32'sd0;
     end else begin
-      partial_low <= half_by_low * square_a_low;
-      partial_high <= half_by_high * square_a_high;
-      square_product <= (partial_high <<< 10) + partial_low;
+      partial_low_low <= half_low_by_low * square_a_low;
+      partial_high_low <= half_high_by_low * square_a_low;
+      partial_low_high <= half_low_by_high * square_a_high;
+      partial_high_high <= half_high_by_high * square_a_high;
+      square_product <= (partial_high_high <<< 15) + (partial_low_high <<< 10)
+                        + (partial_high_low <<< 5) + partial_low_low;
     end
   end
 
