@@ -239,8 +239,7 @@ module eigen (
   reg signed [20:0] square_a;
   reg signed [20:0] square_b;
   reg signed [20:0] square_b_next;
-  reg signed [10:0] square_half;
-  wire signed [31:0] square_product;
+  wire [21:0] square_halves;
 
   always @(*) begin
     square_b_next = square_b;
@@ -254,24 +253,65 @@ module eigen (
     if (!rst_n) begin
       square_a <= 21'sd0;
       square_b <= 21'sd0;
-      square_half <= 11'sd0;
     end else begin
       if (phase_load[4])
         square_a <= t_re + t_im;
       else if (phase_load[6])
         square_a <= t_re;
       square_b <= square_b_next;
-      square_half <= phase[0] ? square_b_next[20:10] : {1'b0, square_b_next[9:0]};
     end
   end
 
-  pipelined_multiplier #(.A_WIDTH(11), .B_WIDTH(21)) u_square (
-      .clk(clk),
-      .rst_n(rst_n),
-      .a(square_half),
-      .b(square_a),
-      .product(square_product)
-  );
+  // The half is held in two kept copies, one for each half of square_a, so that no bit
+  // drives both partial products through one buffer tree.
+  genvar q;
+  generate
+    for (q = 0; q < 2; q = q + 1) begin : square_copy
+      reg [10:0] half;
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          half <= 11'd0;
+        else
+          half <= phase[0] ? square_b_next[20:10] : {1'b0, square_b_next[9:0]};
+      end
+
+      assign square_halves[q*11 +: 11] = half;
+    end
+  endgenerate
+
+  // SQUARE PRODUCTS
+  // Four narrow products from five or six bits of the half in the first cycle, their sum
+  // in the second.
+  wire signed [5:0] half_low_by_low = {1'b0, square_halves[4:0]};
+  wire signed [5:0] half_high_by_low = square_halves[10:5];
+  wire signed [5:0] half_low_by_high = {1'b0, square_halves[15:11]};
+  wire signed [5:0] half_high_by_high = square_halves[21:16];
+  wire signed [10:0] square_a_low = {1'b0, square_a[9:0]};
+  wire signed [10:0] square_a_high = square_a[20:10];
+  reg signed [16:0] partial_low_low;
+  reg signed [16:0] partial_high_low;
+  reg signed [16:0] partial_low_high;
+  reg signed [16:0] partial_high_high;
+  reg signed [31:0] square_product;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low_low <= 17'sd0;
+      partial_high_low <= 17'sd0;
+      partial_low_high <= 17'sd0;
+      partial_high_high <= 17'sd0;
+      square_product <= 32'sd0;
+    end else begin
+      partial_low_low <= half_low_by_low * square_a_low;
+      partial_high_low <= half_high_by_low * square_a_low;
+      partial_low_high <= half_low_by_high * square_a_high;
+      partial_high_high <= half_high_by_high * square_a_high;
+      square_product <= (partial_high_high <<< 15) + (partial_low_high <<< 10)
+                        + (partial_high_low <<< 5) + partial_low_low;
+    end
+  end
 
   wire signed [41:0] square_low = square_product;
   wire signed [41:0] square_high = {square_product, 10'd0};
