@@ -101,15 +101,23 @@ proc write_stage_report {path} {
 # LEGALIZATION HELP
 
 # Repair puts new buffers on the straight line of their net, which at the top can lie
-# over a partition or an SRAM, far from any row. Such cells are moved just outside the
-# macro's nearest edge before they are legalized.
+# over a partition, an SRAM or a channel between partitions that is nearly closed to
+# cells. Such cells are moved to the edge of that area that faces the die's middle,
+# where the top's rows are, before they are legalized.
 proc pull_cells_off_macros {{margin_um 2.0}} {
     set block [ord::get_db_block]
     set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
     set boxes {}
     foreach inst [$block getInsts] {
         if {[$inst isBlock]} {
             lappend boxes [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] < 50.0} {
+            lappend boxes [$blockage getBBox]
         }
     }
     set moved 0
@@ -119,24 +127,20 @@ proc pull_cells_off_macros {{margin_um 2.0}} {
         }
         lassign [$inst getLocation] x y
         foreach box $boxes {
-            set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-            if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
                 continue
             }
-            set distances [list [expr {$x - $x1}] [expr {$x2 - $x}] [expr {$y - $y1}] [expr {$y2 - $y}]]
-            set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-            switch $side {
-                0 { set x [expr {$x1 - $margin - [[$inst getMaster] getWidth]}] }
-                1 { set x [expr {$x2 + $margin}] }
-                2 { set y [expr {$y1 - $margin - [[$inst getMaster] getHeight]}] }
-                3 { set y [expr {$y2 + $margin}] }
+            if {[$box yMax] <= $middle} {
+                set y [expr {[$box yMax] + $margin}]
+            } else {
+                set y [expr {[$box yMin] - $margin - [[$inst getMaster] getHeight]}]
             }
             $inst setLocation $x $y
             incr moved
             break
         }
     }
-    puts "cells moved off macros: $moved"
+    puts "cells moved off macros and channels: $moved"
 }
 
 # A failed legalization leaves its database behind for the layout viewer.
