@@ -115,9 +115,16 @@ proc pull_cells_off_macros {{margin_um 2.0}} {
             lappend boxes [$inst getBBox]
         }
     }
+    # A channel reaches the die's edge, where its pins and their buffers sit below the rows.
+    set reach [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
     foreach blockage [$block getBlockages] {
         if {[$blockage getMaxDensity] < 50.0} {
-            lappend boxes [$blockage getBBox]
+            set box [$blockage getBBox]
+            set y1 [expr {[$box yMin] - [$die yMin] < $reach ? [$die yMin] : [$box yMin]}]
+            set y2 [expr {[$die yMax] - [$box yMax] < $reach ? [$die yMax] : [$box yMax]}]
+            set reached [odb::Rect]
+            $reached init [$box xMin] $y1 [$box xMax] $y2
+            lappend boxes $reached
         }
     }
     set moved 0

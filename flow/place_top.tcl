@@ -2,6 +2,7 @@ source flow/settings_common.tcl
 source flow/settings_top.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/clock.tcl
 
 read_kit_lefs
 read_partition_lef
@@ -49,10 +50,12 @@ repair_tie_fanout -separation 5 $tie_high_cell/L_HI
 
 # Buffers on nets that pass a partition are put on the straight line over it, where
 # there are no rows; the legalizer may take them to the nearest channel.
+pull_cells_off_macros
 detailed_placement -max_displacement {2000 300}
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_passes 50
+pull_cells_off_macros
 detailed_placement -max_displacement {2000 300}
 check_placement -verbose
 global_connect
