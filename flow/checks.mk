@@ -8,11 +8,11 @@ CHECK_CHAN_DIR ?= build/ofdr_chan
 CHECK_TOP_DIR  ?= build/ofdr_top
 SIGNOFF_OUT    ?= build/signoff
 
-# The placed databases carry the chains until the routed ones exist.
-SCAN_CHAN_ODB ?= $(CHECK_CHAN_DIR)/4_place.odb
-SCAN_TOP_ODB  ?= $(CHECK_TOP_DIR)/4_place.odb
+# The chains are read from the routed databases.
+SCAN_CHAN_ODB ?= $(CHECK_CHAN_DIR)/final.odb
+SCAN_TOP_ODB  ?= $(CHECK_TOP_DIR)/final.odb
 START_CHAN_ODB ?= $(CHECK_CHAN_DIR)/2_floorplan.odb
-CHANNEL_TOP_ODB ?= $(CHECK_TOP_DIR)/4_place.odb
+CHANNEL_TOP_ODB ?= $(CHECK_TOP_DIR)/final.odb
 FINAL_CHAN_ODB ?= $(CHECK_CHAN_DIR)/final.odb
 FINAL_TOP_ODB  ?= $(CHECK_TOP_DIR)/final.odb
 
