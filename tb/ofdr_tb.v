@@ -1118,6 +1118,62 @@ task automatic test_core_reset;
 endtask
 
 // REGISTER PORT RESET
+// A read of ID raised at a falling reg_clk edge with the port idle, timed in reg_clk cycles to its reg_ack.
+task automatic timed_read(output integer latency);
+    begin
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = ADDR_ID;
+        reg_wdata = 32'd0;
+        latency = 0;
+        while (reg_ack !== 1'b1 && latency < 40) begin
+            @(negedge reg_clk);
+            latency = latency + 1;
+        end
+        if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+            $display("ERROR cycle %0d: timed read of ID gave reg_ack %b reg_rdata %h", cycle, reg_ack, reg_rdata);
+            error_found;
+        end
+        reg_req = 1'b0;
+        repeat (10) @(negedge reg_clk);
+    end
+endtask
+
+// The request flag leaves reset through its synchronizer, two reg_clk edges after
+// reg_rst_n rises. A request raised at the release is therefore acknowledged at least
+// one cycle later than the slowest ordinary one, whose spread from the core crossing
+// is one cycle.
+task automatic check_request_release;
+    integer k;
+    integer latency;
+    integer slowest;
+    begin
+        @(negedge reg_clk);
+        repeat (10) @(negedge reg_clk);
+        slowest = 0;
+        for (k = 0; k < 8; k = k + 1) begin
+            timed_read(latency);
+            if (latency > slowest)
+                slowest = latency;
+            repeat (k % 3) @(negedge reg_clk);
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            reg_rst_n = 1'b0;
+            reg_req = 1'b0;
+            repeat (2) @(negedge reg_clk);
+            reg_rst_n = 1'b1;
+            timed_read(latency);
+            if (latency <= slowest) begin
+                $display("ERROR cycle %0d: request raised as reg_rst_n rose acknowledged after %0d cycles, ordinary ones after up to %0d",
+                         cycle, latency, slowest);
+                error_found;
+            end
+            repeat (k % 3) @(negedge reg_clk);
+        end
+        $display("request release: ordinary reads up to %0d reg_clk cycles, after reg_rst_n %0d", slowest, latency);
+    end
+endtask
+
 task automatic test_reg_reset;
     integer k;
     reg [31:0] previous;
@@ -1171,6 +1227,10 @@ task automatic test_reg_reset;
         expect_sweeps(2);
         expect_counters(2, 0, 0);
         reg_expect(ADDR_ID, ID_VALUE);
+
+        // an access in the first cycle after reg_rst_n
+        check_request_release;
+        reg_expect(ADDR_STEP, {16'd0, step});
     end
 endtask
 
