@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-chan synth-top ci signoff model cases rtl-tables clean \
-	ci-lock ci-model ci-mutants ci-global-place-chan ci-early-chan ci-early-top ci-floorplan-check
+	ci-lock ci-model ci-coverage ci-mutants ci-global-place-chan ci-early-chan ci-early-top ci-floorplan-check
 
 include flow/settings.mk
 
@@ -76,8 +76,8 @@ include flow/checks.mk
 
 # CHECKS
 
-CI_STEPS := lock model design-top design-chan bench-top bench-chan mutants global-place-chan \
-	early-chan early-top floorplan-check
+CI_STEPS := lock model design-top design-chan bench-top bench-chan coverage mutants \
+	global-place-chan early-chan early-top floorplan-check
 
 ci:
 	@pass=0; fail=0; \
@@ -99,6 +99,11 @@ ci-design-%:
 
 ci-bench-%:
 	$(SIGNOFF_RUN) signoff/ofdr_$*.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$*-bench
+
+# Line and branch coverage at 90% from RTL freeze on.
+ci-coverage:
+	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --only coverage --out $(BUILD)/signoff-ci/chan-coverage
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml --only coverage --out $(BUILD)/signoff-ci/top-coverage
 
 ci-mutants:
 	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --only mutants --out $(BUILD)/signoff-ci/chan-mutants

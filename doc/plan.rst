@@ -297,8 +297,25 @@ branch to the feed gates, so the unshared paths after it stay near 1.5 ns and th
 costs about 0.15 ns. The top's flops and SRAM clock pins are balanced to the partition
 flops' arrival. SRAM clock pins are ordinary sinks.
 
-``rst_n`` is asserted asynchronously and released through a synchronizer on ``clk``;
-the partitions get the released reset. ``reg_rst_n`` clears only the request flag of
+The clock-tree stage builds this plan as follows.
+
+- The tree builder gives macros a tree of their own that reaches them well ahead of the
+  flops, so the SRAM clock pins are taken off the net and joined to the nearest leaf of
+  the register tree once it is built. Leaf clusters hold at most 7 sinks, so the SRAM
+  pin keeps the net within the kit's fanout limit of 8.
+- At the top the feed gates are placed at the die centre and left out of the tree. They
+  join the trunk at the root buffer's input, and each feed runs to its partition's clock
+  pin through a buffer at the gate, one at the pin and one in between.
+- The top tree and the feed branch are then balanced with delay cells on the early
+  branch, counting each partition's mean flop latency behind its clock pin, and delay
+  cells ahead of the branch pad the shared trunk up to the 4.8 ns mean.
+- Timing is then repaired with propagated clocks, the scan enable released so that the
+  shift paths get hold repair too, with a setup margin of 0.15 ns because sign-off's
+  slow extraction carries 12% more capacitance than the flow's estimate.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer on ``clk``.
+Each partition's reset passes a second two-flop stage of its own, so that its long wire
+starts from a flop rather than from the far end of the core reset tree. ``reg_rst_n`` clears only the request flag of
 the register port. The reset rules and minimum lengths are in the interface document.
 
 Timing budgets

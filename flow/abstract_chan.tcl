@@ -25,7 +25,7 @@ rename sdc_set_timing_derate set_timing_derate
 set_propagated_clock [all_clocks]
 
 # The model's arcs carry the partition's own clock tree from its clock pin.
-read_spef $build_dir/final.spef
+read_spef $build_dir/final.$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/$design.$corner.lib
 
 # Each routing layer is obstructed whole, so that the top routes over the partition

@@ -3,7 +3,7 @@ source flow/settings_[env_or LEVEL chan].tcl
 source flow/clock.tcl
 
 read_design_views slow
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -16,12 +16,16 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # PARASITICS
 
-# OpenRCX with the platform's rules gives the nominal corner for the own scripts; sign-off
-# extracts its own corners.
+# The kit's extraction rules are nominal; the slow and fast files scale their
+# capacitance by 1.12 and 0.88, as sign-off does, for the abstract and the own checks.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.typ.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build_dir/final.slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build_dir/final.fast.spef
+read_spef $build_dir/final.slow.spef
 write_stage_report $build_dir/final.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $build_dir/final_paths.rpt
 

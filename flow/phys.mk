@@ -2,8 +2,8 @@
 # Each stage reads the previous stage's database. Its stamp hashes that database, the
 # stage's scripts and constraints, so a stage reruns only when their content changes.
 
-.PHONY: floorplan-chan pdn-chan global-place-chan place-chan cts-chan route-chan final-chan \
-	abstract-chan floorplan-top pdn-top place-top cts-top route-top final-top
+.PHONY: floorplan-chan pdn-chan global-place-chan place-chan cts-chan route-chan eco-chan final-chan \
+	abstract-chan floorplan-top pdn-top place-top cts-top route-top eco-top final-top
 
 OPENROAD_STAGE = $(OPENROAD) -threads $(NUM_THREADS) -exit -no_init -no_splash
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
@@ -72,7 +72,7 @@ $(CHAN_DIR)/4_place.png: $(CHAN_DIR)/4_place.odb
 	$(call save_image,$<,$@)
 
 $(CHAN_DIR)/8_abstract.hash: $(CHAN_DIR)/final.odb FORCE
-	$(call stamp,$@,$< $(CHAN_DIR)/final.spef flow/abstract_chan.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
+	$(call stamp,$@,$< $(foreach corner,$(CHAN_CORNERS),$(CHAN_DIR)/final.$(corner).spef) flow/abstract_chan.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
 
 # One OpenROAD session for each corner's timing view; the LEF comes with the slow one.
 $(CHAN_DIR)/ofdr_chan.lef: $(CHAN_DIR)/8_abstract.hash
@@ -131,6 +131,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(S
 define route_stages
 cts-$(1): $(2)/5_cts.odb
 route-$(1): $(2)/7_route.odb
+eco-$(1): $(2)/8_eco.odb
 final-$(1): $(2)/final.gds $(2)/7_route.png
 
 $(2)/5_cts.hash: $(2)/4_place.odb FORCE
@@ -160,13 +161,25 @@ $(2)/7_route.odb: $(2)/7_route.hash
 $(2)/7_route.png: $(2)/7_route.odb
 	$$(call save_image,$$<,$$@,$(6))
 
-$(2)/final.hash: $(2)/7_route.odb FORCE
+# The last misses are repaired on the routed database, timed on parasitics extracted
+# as sign-off extracts them, and only the touched nets are routed again.
+$(2)/8_eco.hash: $(2)/7_route.odb FORCE
+	$$(call stamp,$$@,$$< $(5) flow/eco_extract.tcl flow/eco.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+
+$(2)/8_eco.odb: $(2)/8_eco.hash
+	$$(call run_stage,flow/eco_extract.tcl,$(2)/8_eco_extract,LEVEL=$(1) $(3))
+	$$(call run_stage,flow/eco.tcl,$(2)/8_eco,LEVEL=$(1) $(3))
+	@cat $(2)/8_eco_before.rpt
+	@grep -E '^ECO:' $(2)/8_eco.log
+	@grep -E 'Number of violations' $(2)/8_eco.log | tail -1
+
+$(2)/final.hash: $(2)/8_eco.odb FORCE
 	$$(call stamp,$$@,$$< flow/final.tcl $(4),$$(OPENROAD_VERSION))
 
 $(2)/final.odb: $(2)/final.hash
 	$$(call run_stage,flow/final.tcl,$(2)/final,LEVEL=$(1) $(3))
 
-$(2)/final.def $(2)/final.spef: $(2)/final.odb ;
+$(2)/final.def $(2)/final.slow.spef $(2)/final.typ.spef $(2)/final.fast.spef: $(2)/final.odb ;
 
 # The platform's template names the LEFs that KLayout needs to read the DEF's vias.
 $(2)/klayout.lyt: $(2)/final.odb

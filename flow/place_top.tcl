@@ -39,6 +39,16 @@ if {[env_or STOP_AFTER ""] eq "global_place"} {
 # Every switching port gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# The south pins sit at the far end of a channel that is nearly closed to cells, where
+# a repair buffer can't be legalized; the wire from each pin to its port buffer is left
+# as it is, and repairs go after the buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getName] ni {clk reg_clk}} {
+        $net setDoNotTouch 1
+    }
+}
+
 # The functional SDC holds scan_en at 0, and repair_design leaves a constant net alone;
 # the enable is released for the repair so that its fanout of every scan flop is buffered.
 estimate_parasitics -placement

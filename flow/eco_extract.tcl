@@ -1,0 +1,17 @@
+source flow/settings_common.tcl
+source flow/settings_[env_or LEVEL chan].tcl
+
+# Extraction drops the router's patches from the database, so it runs in a session of
+# its own that writes only the parasitics.
+read_design_views slow
+read_db $build_dir/7_route.odb
+
+# SLOW AND FAST PARASITICS
+
+# The kit's rules are nominal; the corners scale their capacitance as sign-off does.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build_dir/8_eco_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build_dir/8_eco_fast.spef
