@@ -375,8 +375,8 @@ Top outline
   757,000 um2 of run top-p3) and the horizontal route demand (cell area times 1.7 um of
   route per um2, over the arm width, 3.69 tracks per um of Metal3 and Metal5 and 80%
   usable, 195 um). The plan's estimate of 320 um assumed 16,000 top cells; the top's own
-  logic is about 44,000 cells, mostly the eigen unit and the Jones stage, so the die is
-  2,242 x 2,552 um. The vertical arms are plain 39.84 um channels (the widest multiple
+  logic is about 44,600 cells, mostly the eigen unit and the Jones stage, so the die is
+  2,242 x 2,567 um (see RTL freeze). The vertical arms are plain 39.84 um channels (the widest multiple
   of the site under 40 um); the south one carries the clock trunk and the scan wires.
 
 Routing layers
@@ -439,10 +439,29 @@ boxes):
 
 TAPS 2 and 4 lie equally near the estimate of 16,000 cells (2,242 and 2,234 away), so
 we kept the planned 4. The flow's delay-oriented mapping gives 24,255 cells at TAPS 4
-after the butterfly was pipelined (run chan-p4), so TAPS 2 would now lie nearer; the
-choice is to be revisited at RTL freeze together with the interpolation accuracy that
-two taps would cost. The top's own logic is about 44,600 cells against the estimate of
+after the butterfly was pipelined (run chan-p4), so TAPS 2 would now lie nearer. At RTL
+freeze we kept 4: the partition meets its outline, timing and routing at 4, and two
+taps would give linear interpolation, whose accuracy against the four-tap grid was not
+measured. The top's own logic is about 44,600 cells against the estimate of
 16,000, mostly the eigen unit (about 16,000) and the Jones stage (about 11,000).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records the routed runs chan-r3 and top-r1.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+The outline follows from the frozen netlists.
+
+- Partition: the scan-inserted netlist has 366,333 um2 of cells (24,252 cells). Its core
+  less the three macros and their halos is 677,947 um2, so 54.0% utilization gives a
+  core of 1,095.36 x 941.22 um and, with the edge margins of 1.92 um and 3.78 um, a die
+  of 1,099.20 x 948.78 um, or 1,042,899 um2.
+- Top: two partition widths, a 39.84 um channel and the 1.92 um edge margins give
+  2,242.08 um. The arm takes the
+  top's cells at 60% (660.6 um, against 200.8 um by horizontal route demand), rounded
+  to rows at 661.50 um, so the height is two partition heights plus the arm and its
+  margins, 2,566.62 um, and the die is 5,754,567 um2.
 
 Verification
 ------------

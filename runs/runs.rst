@@ -2,9 +2,10 @@ Runs
 ====
 
 All runs are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.22 ns setup
-uncertainty, 4 threads. Placement figures use ideal clocks and placement parasitics.
-Hold is not judged before the clock tree, and no run has reached detailed routing, so
-the DRC column is empty. Area is standard-cell area without macros.
+uncertainty. Placement figures use ideal clocks and placement parasitics; routed runs
+give the figures of the full ``signoff run`` (extracted parasitics, propagated clocks,
+hold at the fast corner). Runs up to top-p4 used 4 threads, later ones 8. Hold is not
+judged before the clock tree. Area is standard-cell area without macros or fill.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +117,40 @@ the DRC column is empty. Area is standard-cell area without macros.
      - 803,293
      - -1.132
      - -50.5
+     - not run
+     - 0
+     - not run
+
+   * - chan-r1
+     - ofdr_chan
+     - first clock tree, routing and GDS, on chan-p4; full sign-off run
+     - GDS, sign-off
+     - 28,431
+     - 422,060
+     - -0.520
+     - -0.86
+     - 0.006 (fast)
+     - 0
+     - 0
+   * - chan-r2
+     - ofdr_chan
+     - port buffers, setup repair margin 0.15 ns, hold repair within setup; full sign-off run
+     - GDS, sign-off
+     - 28,537
+     - 423,976
+     - -0.141
+     - -0.14
+     - -0.044 (fast, 5 SRAM inputs)
+     - 0
+     - 0
+   * - top-p5
+     - ofdr_top
+     - Jones, tracker and eigen fanout copies and split adders; partition resets registered apart; port buffers; chan-r2 abstract
+     - global route
+     - 50,497
+     - 826,065
+     - -0.231
+     - -0.86
      - not run
      - 0
      - not run
