@@ -143,6 +143,17 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - -0.044 (fast, 5 SRAM inputs)
      - 0
      - 0
+   * - chan-r3
+     - ofdr_chan
+     - ECO on chan-r2's routed database: 2 cells resized, 27 hold buffers; SIGNOFF PASS
+     - GDS, sign-off
+     - 28,585
+     - 424,537
+     - 0.045
+     - 0
+     - 0.052 (fast)
+     - 0
+     - 0
    * - top-p5
      - ofdr_top
      - Jones, tracker and eigen fanout copies and split adders; partition resets registered apart; port buffers; chan-r2 abstract

@@ -1,0 +1,17 @@
+name,figure,value
+ofdr_chan,bench_cycles,88747
+ofdr_chan,bench_idle_end_ns,497677
+ofdr_chan,bench_idle_start_ns,351677
+ofdr_chan,bench_sweep_cycles,20480
+ofdr_chan,cell_area_um2,424537
+ofdr_chan,core_area_um2,1.03097e+06
+ofdr_chan,die_area_um2,1.0429e+06
+ofdr_chan,excepted_endpoints,0
+ofdr_chan,exceptions,4
+ofdr_chan,hold_slack_ns,0.0523
+ofdr_chan,period_ns,7.3
+ofdr_chan,power_mw,25.3416
+ofdr_chan,setup_slack_ns,0.044628
+ofdr_chan,synth_cells,24252
+ofdr_chan,timed_endpoints,15838
+ofdr_chan,wire_length_um,1.28191e+06
