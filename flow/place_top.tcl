@@ -44,7 +44,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # as it is, and repairs go after the buffer.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$bterm getName] ni {clk reg_clk}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$bterm getName] ni {clk reg_clk}} {
         $net setDoNotTouch 1
     }
 }
