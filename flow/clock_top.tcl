@@ -77,6 +77,16 @@ proc insert_cell_before {master_name net loads x y prefix} {
     return $inst
 }
 
+proc inputs_on {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc die_center {} {
     set die [[db_block] getDieArea]
     return [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
@@ -218,7 +228,7 @@ proc after_clock_tree {} {
     set added 0
     while {abs($partition - $top) > $balance_tolerance_ns && $added < 40} {
         set gap [expr {abs($partition - $top)}]
-        set master [expr {$gap > 0.4 ? $delay_cell : $fine_delay_cell}]
+        set master [expr {$gap > 0.8 ? $delay_cell : $fine_delay_cell}]
         if {$partition > $top} {
             set cell [insert_cell_before $master $branch_net [list $top_entry] $root_x [expr {$root_y + [dbu 3.78]}] top_delay]
             set top_entry [input_iterm $cell]
@@ -238,19 +248,21 @@ proc after_clock_tree {} {
     }
 
     # Trunk padding ahead of the branch, until the mean insertion delay meets the target.
-    set mean [expr {($top + $partition) / 2}]
+    # A strong buffer drives the branch, so each delay cell drives only its input and
+    # adds the same delay.
+    set driver [insert_cell_before $::clock_root_buffer $branch_net [inputs_on $branch_net] \
+        $root_x [expr {$root_y - [dbu 3.78]}] trunk_driver]
+    set driver_input [input_iterm $driver]
+    pull_cells_off_macros
+    detailed_placement {*}$::detail_place_args
+    lassign [clock_arrivals] top partitions
+    set mean [expr {($top + [mean $partitions]) / 2}]
     set added 0
     while {$target_insertion_ns - $mean > $balance_tolerance_ns && $added < 40} {
         set gap [expr {$target_insertion_ns - $mean}]
-        set master [expr {$gap > 0.4 ? $delay_cell : $fine_delay_cell}]
-        set loads {}
-        foreach iterm [$branch_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        set cell [insert_cell_before $master $branch_net $loads $root_x [expr {$root_y - [dbu 3.78]}] trunk_delay]
-        set branch_net [[output_iterm $cell] getNet]
+        set master [expr {$gap > 0.8 ? $delay_cell : $fine_delay_cell}]
+        insert_cell_before $master [$driver_input getNet] [list $driver_input] \
+            $root_x [expr {$root_y - [dbu 7.56]}] trunk_delay
         incr added
         pull_cells_off_macros
         detailed_placement {*}$::detail_place_args

@@ -121,7 +121,7 @@ $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb
 # CLOCK TREE, ROUTING AND FINAL OUTPUTS
 # One set of scripts serves both levels; LEVEL picks the settings.
 
-ROUTE_SCRIPTS := flow/clock.tcl flow/clock_top.tcl
+ROUTE_SCRIPTS := flow/clock.tcl
 KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_GDS_DIR)/$(m).gds)
@@ -198,4 +198,4 @@ $(2)/final.gds: $(2)/final.odb $(2)/klayout.lyt $(7)
 endef
 
 $(eval $(call route_stages,chan,$(CHAN_DIR),$(CHAN_STAGE_ENV),$(CHAN_SDC) $(CHAN_SETTINGS),,,))
-$(eval $(call route_stages,top,$(TOP_DIR),$(TOP_STAGE_ENV),$(TOP_SDC) $(TOP_SETTINGS),$(CHAN_VIEWS),$(CHAN_DIR)/ofdr_chan.lef,$(CHAN_DIR)/final.gds))
+$(eval $(call route_stages,top,$(TOP_DIR),$(TOP_STAGE_ENV),$(TOP_SDC) $(TOP_SETTINGS) flow/clock_top.tcl,$(CHAN_VIEWS),$(CHAN_DIR)/ofdr_chan.lef,$(CHAN_DIR)/final.gds))
