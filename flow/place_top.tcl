@@ -41,10 +41,15 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # The south pins sit at the far end of a channel that is nearly closed to cells, where
 # a repair buffer can't be legalized; the wire from each pin to its port buffer is left
-# as it is, and repairs go after the buffer.
+# as it is, and repairs go after the buffer. Inputs under case analysis get no port
+# buffer, and their nets stay free for the fanout repair.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$bterm getName] ni {clk reg_clk}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk reg_clk}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "sg13g2_buf_4"} {
         $net setDoNotTouch 1
     }
 }
