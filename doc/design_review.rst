@@ -22,7 +22,7 @@ that test or run has been done.
      - high
      - vertical TopMetal1 straps over the arm and both channels
      - top power-grid stage; signoff grid and ir
-     - grid built in the top power-grid stage (top-p1); signoff grid and ir not run
+     - grid built in the top power-grid stage (top-p1); signoff grid and ir pass on the partition (chan-r3), not run on the top
    * - R2
      - idle gating stopped ``adc_if``, so pair 0 of the next sweep was lost
      - high
@@ -52,7 +52,7 @@ that test or run has been done.
      - medium
      - delay cells on every SRAM input, counted in the hold budget
      - hold at both corners after the tree; hold-buffer area script
-     - open
+     - partition: sign-off hold +0.052 ns at the fast corner, SRAM inputs included, hold cells 0.95% (chan-r3); top open
    * - R7
      - the real split pairs Z[k] and Z[512-k] in one bank for 170 pairs
      - medium
@@ -76,13 +76,13 @@ that test or run has been done.
      - medium
      - mean insertion 4.8 ns, no sink above 5.1 ns, padding in the trunk
      - clock report script on the routed top
-     - open
+     - open: the top's clock stage reached a mean of 4.79 ns with placement parasitics (top-r1); the script has not run on a routed top
    * - R11
      - 3.1 ns of unshared clock path cost 0.31 ns OCV and failed hold on 430 cross-level bits
      - medium
      - padding before the branch, short unshared branches, port registers within 0.3 ns of the mean
      - flat timing at both corners; signoff clocks
-     - open
+     - open: the partition passes its own clocks check (port skew 0.27 ns, chan-r3); flat timing not run
    * - R12
      - 14 um2 a cell and an unstated halo gave 67% utilization
      - medium
@@ -134,5 +134,5 @@ without the rotation. Removing the rest needs records that start on the same gri
 this is a known weakness of the present plan.
 
 "Passes on RTL" means the named bench run passes under the sign-off command's bench
-check. No gate-level run has been made. The top's mutant check shows that the RTL as
-Yosys reads it fails the bench, so results on a synthesized top are not yet trusted.
+check. The partition's final netlist passes the bench in sign-off's gate simulation
+(chan-r3); no gate-level run of the top has been made.

@@ -165,5 +165,16 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - not run
      - 0
      - not run
+   * - top-r1
+     - ofdr_top
+     - top-p5 with the chan-r3 abstract; clock plan with feed gates, balance and trunk padding; stopped in antenna repair at global route (scan_en and test_mode held unbuffered)
+     - global route
+     - 51,634
+     - 900,360
+     - -0.280 (tree, placement parasitics)
+     - -0.30
+     - 0.051 (fast, estimate)
+     - 0
+     - not run
 
 Records of the runs that decided something follow in the files beside this one.
