@@ -175,6 +175,16 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - -0.30
      - 0.051 (fast, estimate)
      - 0
+     - not run   * - top-r2
+     - ofdr_top
+     - top-r1 with only the pin-to-port-buffer nets held; detailed route started with 14 threads at the session's end
+     - global route
+     - 53,105
+     - 912,289
+     - -0.319 (tree); -1.089 after antenna repair (estimate, unchecked)
+     - -0.44
+     - 0.045 (fast, estimate)
+     - 0
      - not run
 
 Records of the runs that decided something follow in the files beside this one.

@@ -12,9 +12,9 @@ sweep. The design holds 14 SRAMs.
 
 The design is **not signed off**. The partition `ofdr_chan` is routed, through GDS, and
 passes the full sign-off run (`SIGNOFF PASS`, run chan-r3). The top is placed within the
-timing budget and has been through its clock tree and global routing once (top-r1), but
-that run stopped in antenna repair, and the top has no detailed route, GDS or sign-off
-run yet. The RTL is frozen (see the plan's RTL freeze section). The table gives the
+timing budget and has been through its clock tree and global routing (top-r1, then
+top-r2 with a fix to held pin nets), but it has no finished detailed route, GDS or
+sign-off run yet. The RTL is frozen (see the plan's RTL freeze section). The table gives the
 state at the latest runs; run names refer to `runs/runs.rst`, and the figures of chan-r3
 are also in `runs/signoff.csv`, which the sign-off command wrote.
 
@@ -25,7 +25,7 @@ are also in `runs/signoff.csv`, which the sign-off command wrote.
 | partition setup / hold, extracted, slow / fast | >= 0 | +0.045 / +0.052 ns | chan-r3 |
 | top placed WNS, slow corner, ideal clocks, 5% OCV | >= -0.37 ns | -0.134 ns | top-r1 placement |
 | partition placed WNS, same conditions | >= -0.37 ns | -0.046 ns | chan-p4 |
-| top global-route overflow | 0 | 0 | top-r1 |
+| top global-route overflow | 0 | 0 | top-r2 |
 | partition utilization at start | 54% | 54.0% | chan-r3 floorplan |
 | plain channels between partitions | <= 40 um | 39.84 um | top-r1 |
 | synthesized cells, partition | <= 48,000 (1.5 x 32,000) | 24,252 | chan-r3 |
@@ -55,12 +55,14 @@ Closed:
   utilization, channel and hold-buffer checks pass on the latest databases.
 - Each of the project's own checks (`scripts/`) was run once on a deliberately bad input
   and failed, as it must.
+- `make ci` passes from a clean clone with an empty HOME: 12 steps, 0 failed, 15 minutes
+  21 seconds with 4 threads on a machine that was also routing.
 
 Open (each also in `signoff/pending` where sign-off judges it):
 - The top's detailed route, ECO, GDS and full sign-off run. top-r1 held the nets of
-  `scan_en` and `test_mode` from repair by mistake and stopped in antenna repair; the
-  flow is fixed and the top must be run again from placement (top-r2 was started at the
-  end of the session and had not finished).
+  `scan_en` and `test_mode` from repair by mistake and stopped in antenna repair; top-r2
+  with the fix reached global route without overflow, and its detailed route was
+  started too late to finish in this session.
 - Flat timing across both levels, the clock report on the routed top, the top's idle
   power and IR drop.
 - Top mutants: 25 of 30 caught against a bar of 26. The five survivors were compared
