@@ -177,14 +177,14 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - 0
      - not run   * - top-r2
      - ofdr_top
-     - top-r1 with only the pin-to-port-buffer nets held; detailed route started with 14 threads at the session's end
-     - global route
+     - top-r1 with only the pin-to-port-buffer nets held; detailed route (14 threads) reached 0 violations, then antenna repair stopped on a held pin net
+     - detailed route (not saved)
      - 53,105
      - 912,289
      - -0.319 (tree); -1.089 after antenna repair (estimate, unchecked)
      - -0.44
      - 0.045 (fast, estimate)
      - 0
-     - not run
+     - 0 (router), 22 antenna nets
 
 Records of the runs that decided something follow in the files beside this one.

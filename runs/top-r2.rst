@@ -22,5 +22,19 @@ the antenna repair is read from estimates that warned of missing routes on the
 repaired nets (EST-0026); whether the -1.089 ns is real was not checked before the
 detailed route started.
 
-Detailed routing was started with 14 threads at the end of the session; see the run
-table for the stage it reached.
+Detailed routing with 14 threads converged to 0 violations in 14 minutes, and then
+the antenna loop stopped, so no routed database was written:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 22 net violations.
+   [INFO GRT-0012] Found 22 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net rst_n
+
+The held nets from the south pins to their port buffers run about 950 um up the
+channel, so they collect antenna ratio, and ``repair_antennas`` may not put a diode on
+a held net. The fix for the next run is to release the hold around the antenna repair
+at global route and after detailed routing (a diode changes no timing on these nets),
+or to protect each south pin with a diode when its port buffer is placed. Neither has
+been written or run yet.

@@ -61,8 +61,9 @@ Closed:
 Open (each also in `signoff/pending` where sign-off judges it):
 - The top's detailed route, ECO, GDS and full sign-off run. top-r1 held the nets of
   `scan_en` and `test_mode` from repair by mistake and stopped in antenna repair; top-r2
-  with the fix reached global route without overflow, and its detailed route was
-  started too late to finish in this session.
+  with the fix routed to 0 router violations, but its antenna repair stopped on a held
+  pin net (22 antenna nets), so no routed top database was written. The next run
+  releases that hold around antenna repair.
 - Flat timing across both levels, the clock report on the routed top, the top's idle
   power and IR drop.
 - Top mutants: 25 of 30 caught against a bar of 26. The five survivors were compared
