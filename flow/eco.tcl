@@ -2,6 +2,7 @@ source flow/settings_common.tcl
 source flow/settings_[env_or LEVEL chan].tcl
 source flow/checks.tcl
 source flow/clock.tcl
+source flow/antenna.tcl
 
 read_design_views {slow fast}
 read_db $build_dir/7_route.odb
@@ -94,7 +95,7 @@ set_thread_count [env_or NUM_THREADS 4]
 detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-    repair_antennas -ratio_margin 30
+    repair_antennas_on_held_nets -ratio_margin 30
     detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
 }

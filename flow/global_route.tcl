@@ -2,6 +2,7 @@ source flow/settings_common.tcl
 source flow/settings_[env_or LEVEL chan].tcl
 source flow/checks.tcl
 source flow/clock.tcl
+source flow/antenna.tcl
 
 read_design_views {slow fast}
 read_db $build_dir/5_cts.odb
@@ -12,6 +13,13 @@ set_kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_adjustments $max_routing_layer
 set_dont_use $dont_use_cells
+
+# PARTITION DIODES
+
+if {[info exists ::partition]} {
+    place_partition_diodes
+    legalize $build_dir/6_grt_failed.odb
+}
 
 # GLOBAL ROUTE
 
@@ -36,10 +44,7 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/6_grt_
 
 # ANTENNAS
 
-if {[info procs before_antenna_repair] ne ""} {
-    before_antenna_repair
-}
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_on_held_nets -iterations 5 -ratio_margin 30
 check_placement -verbose
 estimate_parasitics -global_routing
 write_stage_report $build_dir/6_grt_repaired.rpt

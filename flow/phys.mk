@@ -143,7 +143,7 @@ $(2)/5_cts.odb: $(2)/5_cts.hash
 	@cat $(2)/5_cts.rpt
 
 $(2)/6_grt.hash: $(2)/5_cts.odb FORCE
-	$$(call stamp,$$@,$$< $(5) flow/global_route.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+	$$(call stamp,$$@,$$< $(5) flow/global_route.tcl flow/antenna.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
 
 $(2)/6_grt.odb: $(2)/6_grt.hash
 	$$(call run_stage,flow/global_route.tcl,$(2)/6_grt,LEVEL=$(1) $(3))
@@ -151,7 +151,7 @@ $(2)/6_grt.odb: $(2)/6_grt.hash
 	@grep -A12 'Final congestion report' $(2)/6_grt.log | grep '^Total' | tail -1
 
 $(2)/7_route.hash: $(2)/6_grt.odb FORCE
-	$$(call stamp,$$@,$$< $(5) flow/detail_route.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+	$$(call stamp,$$@,$$< $(5) flow/detail_route.tcl flow/antenna.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
 
 $(2)/7_route.odb: $(2)/7_route.hash
 	$$(call run_stage,flow/detail_route.tcl,$(2)/7_route,LEVEL=$(1) $(3))
@@ -164,7 +164,7 @@ $(2)/7_route.png: $(2)/7_route.odb
 # The last misses are repaired on the routed database, timed on parasitics extracted
 # as sign-off extracts them, and only the touched nets are routed again.
 $(2)/8_eco.hash: $(2)/7_route.odb FORCE
-	$$(call stamp,$$@,$$< $(5) flow/eco_extract.tcl flow/eco.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+	$$(call stamp,$$@,$$< $(5) flow/eco_extract.tcl flow/eco.tcl flow/antenna.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
 
 $(2)/8_eco.odb: $(2)/8_eco.hash
 	$$(call run_stage,flow/eco_extract.tcl,$(2)/8_eco_extract,LEVEL=$(1) $(3))
