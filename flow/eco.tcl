@@ -36,13 +36,72 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# The parasitics are sign-off's own kind, so small margins serve.
+# Setup repair at global route can string buffers one behind another on a net that
+# its estimates found long (top-r3: 48 in one chain, 5.9 ns on a Jones-stage path).
+# Every buffer of such a chain is removed; repair below buffers again where needed.
+proc rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set next {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![[$inst getMaster] isCore]} {
+            continue
+        }
+        set net [[$inst getFirstOutput] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+            dict set next [$inst getName] [lindex $loads 0]
+        }
+    }
+    # Chains start at a member that no other member feeds.
+    set fed [dict values $next]
+    set members {}
+    foreach start [dict keys $next] {
+        if {$start in $fed} {
+            continue
+        }
+        set chain [list $start]
+        set name $start
+        while {[dict exists $next $name]} {
+            set name [dict get $next $name]
+            lappend chain $name
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend members {*}$chain
+        }
+    }
+    return $members
+}
+# The partition's routed database (chan-r3) was repaired without the chain removal and
+# the design repair below, and passes sign-off as it is; both run at the top, whose
+# global route left the chains and undercounted its long wires.
+set eco_repair_design [expr {$design eq "ofdr_top"}]
+set chained [expr {$eco_repair_design ? [rebuffer_chains 4] : {}}]
+puts "ECO: [llength $chained] buffers in rebuffer chains removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+}
+
+# The parasitics are sign-off's own kind, so small margins serve. Long wires that the
+# global route's estimates undercounted break slew and capacitance limits: repaired
+# with a margin first. Buffering in setup repair is left out, since it builds its trees
+# from global routes that a routed database lacks (RSZ-0074 in top-r3).
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal
+if {$eco_repair_design} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_buffering
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
