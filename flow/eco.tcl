@@ -76,6 +76,109 @@ proc rebuffer_chains {min_length} {
     }
     return $members
 }
+# TARGETED ELECTRICAL REPAIR
+# repair_design on a routed database sees stale parasitics on every net it changes, and
+# in top-r3 it left a weak wire buffer on a long net and SRAM outputs over their limit.
+# These steps act only where the extracted parasitics show a need, and place each new
+# cell beside the pin that it relieves.
+
+# Pins whose load, on the slow corner's extracted parasitics, exceeds the fraction
+# 'share' of their Liberty limit. Limits of 0.3 pF and over are met through a
+# design-wide limit of share times 0.3 pF; smaller ones (the SRAM outputs') are met
+# by a second pass at share times 64 fF, the SRAMs' limit.
+proc capacitance_violators {limit_pf} {
+    set_max_capacitance $limit_pf [current_design]
+    with_output_to_variable report {report_check_types -max_capacitance -violators -corner slow}
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc fix_capacitance {share} {
+    set block [ord::get_db_block]
+    set wide [capacitance_violators [expr {$share * 0.30}]]
+    set sram [lsearch -all -inline -glob [capacitance_violators [expr {$share * 0.064}]] *u_macro/*]
+    set_max_capacitance 100 [current_design]
+    set resized 0
+    set inserted 0
+    foreach pin_name [lsort -unique [concat $wide $sram]] {
+        # Reports print names without the escapes that brackets in them need.
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {[llength $pin] != 1} {
+            continue    ;# a port: its buffer is the port buffer
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK" || [regexp {^sg13g2_buf_(4|8|16)$} $master]
+                || [string match clkbuf* $inst_name]} {
+            continue    ;# limits of 1.2 pF and over, or a clock net (see fix_clock_leaves)
+        }
+        if {[regexp {^sg13g2_buf_[12]$} $master]} {
+            replace_cell [get_cells -of_objects $pin] sg13g2_buf_4
+            incr resized
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_cap_[incr inserted] -net_name eco_cap_net_$inserted
+    }
+    puts "ECO: capacitance: $resized buffers resized, $inserted buffers inserted"
+}
+
+# Clock sinks farther than max_um from their leaf driver get a buffer of their own at
+# their centre: in top-r3 a leaf net of 0.23 pF reached three registers 500 to 800 um
+# away, whose clock slew broke the limit at the typical corner.
+proc fix_clock_leaves {max_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$max_um * $dbu}]
+    set count 0
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict lappend sinks [$net getName] $iterm
+        }
+    }
+    dict for {net_name iterms} $sinks {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit} {
+                lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set n [llength $far]
+        insert_buffer -net [get_nets $net_name] -load_pins $far -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+            -buffer_name eco_clock_[incr count] -net_name eco_clock_net_$count
+        puts "ECO: clock leaf $net_name: $n sinks beyond $max_um um on eco_clock_$count"
+    }
+}
+
 # The partition's routed database (chan-r3) was repaired without the chain removal and
 # the design repair below, and passes sign-off as it is; both run at the top, whose
 # global route left the chains and undercounted its long wires.
@@ -95,7 +198,8 @@ set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 if {$eco_repair_design} {
-    repair_design -slew_margin 10 -cap_margin 10
+    fix_capacitance 0.9
+    fix_clock_leaves 300.0
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering
 } else {

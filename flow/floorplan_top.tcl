@@ -165,6 +165,54 @@ foreach {sram centre_x above} [list $window_table [expr {$x0 + $partition_width 
 
 cut_rows
 
+# cut_rows left one row under the north partitions' south edge (top-r3: ROW_426_3,
+# 762.72 to 1138.56 um, one row height inside u_chan0), whose supply rails then
+# shorted the partition's Metal1. Every row is checked against every macro here,
+# and the part of a row that a macro covers is taken out.
+proc trim_rows_under_macros {} {
+    set block $::block
+    set trimmed 0
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach row [$block getRows] {
+            set rbox [$row getBBox]
+            if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]
+                    || [$rbox yMax] <= [$box yMin] || [$rbox yMin] >= [$box yMax]} {
+                continue
+            }
+            set site [$row getSite]
+            set site_width [$site getWidth]
+            set name [$row getName]
+            set orient [$row getOrient]
+            set pieces {}
+            if {[$box xMin] - [$rbox xMin] >= $site_width} {
+                lappend pieces [list [$rbox xMin] [expr {([$box xMin] - [$rbox xMin]) / $site_width}]]
+            }
+            if {[$rbox xMax] - [$box xMax] >= $site_width} {
+                set first [expr {[$rbox xMin] + (([$box xMax] - [$rbox xMin] + $site_width - 1) / $site_width) * $site_width}]
+                lappend pieces [list $first [expr {([$rbox xMax] - $first) / $site_width}]]
+            }
+            set y [$rbox yMin]
+            odb::dbRow_destroy $row
+            set index 0
+            foreach piece $pieces {
+                lassign $piece x sites
+                if {$sites > 0} {
+                    odb::dbRow_create $block ${name}_trim[incr index] $site $x $y $orient HORIZONTAL \
+                        $sites $site_width
+                }
+            }
+            puts "row $name trimmed under [$inst getName]: [llength $pieces] pieces kept"
+            incr trimmed
+        }
+    }
+    puts "rows trimmed under macros: $trimmed"
+}
+trim_rows_under_macros
+
 # CHANNELS
 
 # The channels between the partitions carry wires, the clock trunk and a few
