@@ -16,7 +16,8 @@ CHANNEL_TOP_ODB ?= $(CHECK_TOP_DIR)/final.odb
 FINAL_CHAN_ODB ?= $(CHECK_CHAN_DIR)/final.odb
 FINAL_TOP_ODB  ?= $(CHECK_TOP_DIR)/final.odb
 
-# Sign-off's netlists and parasitics; {corner} is slow, fast or typical.
+# Sign-off's netlists and parasitics; {corner} is the corner's name in sign-off's files
+# (slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C).
 FINAL_CHAN_NETLIST ?= $(SIGNOFF_OUT)/ofdr_chan/layout/final.v
 FINAL_TOP_NETLIST  ?= $(SIGNOFF_OUT)/ofdr_top/layout/final.v
 FINAL_CHAN_SPEF    ?= $(SIGNOFF_OUT)/ofdr_chan/parasitics/{corner}.spef
@@ -48,14 +49,14 @@ check-hold-buffers:
 
 check-clocks:
 	scripts/clock_report $(FINAL_TOP_ODB) $(FINAL_CHAN_ODB) \
-		$(subst {corner},slow,$(FINAL_TOP_SPEF)) $(subst {corner},slow,$(FINAL_CHAN_SPEF))
+		$(subst {corner},slow_1p08V_125C,$(FINAL_TOP_SPEF)) $(subst {corner},slow_1p08V_125C,$(FINAL_CHAN_SPEF))
 
 check-flat-timing:
 	scripts/flat_timing $(FINAL_TOP_NETLIST) '$(FINAL_TOP_SPEF)' $(FINAL_CHAN_NETLIST) '$(FINAL_CHAN_SPEF)'
 
 check-idle-power:
 	scripts/idle_power $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
-		$(subst {corner},typical,$(FINAL_TOP_SPEF)) $(subst {corner},typical,$(FINAL_CHAN_SPEF))
+		$(subst {corner},typ_1p20V_25C,$(FINAL_TOP_SPEF)) $(subst {corner},typ_1p20V_25C,$(FINAL_CHAN_SPEF))
 
 check-ir:
 	scripts/ir_sum $(SIGNOFF_OUT)/ofdr_chan/report.json $(SIGNOFF_OUT)/ofdr_top/report.json

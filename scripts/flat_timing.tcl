@@ -1,6 +1,9 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The flow and sign-off read the cell views of the flow's platform, which differ from
+# the kit's own copies (a partition path read 0.23 ns slower with the kit's).
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib(slow) $platform/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
 set corner $::env(FLAT_CORNER)
@@ -38,6 +41,8 @@ if {[catch {
         read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
     }
 
+    # The port budgets count from the clocks' mean arrival once the tree is built.
+    set ::clock_tree_built 1
     read_sdc constraints/ofdr_top_$mode.sdc
     set_propagated_clock [all_clocks]
 

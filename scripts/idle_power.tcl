@@ -1,7 +1,8 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 if {[catch {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    # The flow's platform copy of the cell views, as the flow and sign-off read them.
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
         read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
     }
