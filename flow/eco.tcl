@@ -82,13 +82,34 @@ proc rebuffer_chains {min_length} {
 # These steps act only where the extracted parasitics show a need, and place each new
 # cell beside the pin that it relieves.
 
-# Pins whose load, on the slow corner's extracted parasitics, exceeds the fraction
-# 'share' of their Liberty limit. Limits of 0.3 pF and over are met through a
-# design-wide limit of share times 0.3 pF; smaller ones (the SRAM outputs') are met
-# by a second pass at share times 64 fF, the SRAMs' limit.
+# Driver pins whose load, on the slow corner's extracted parasitics, exceeds the
+# fraction 'share' of their Liberty limit. Limits of 0.3 pF and over are met through
+# a design-wide limit of share times 0.3 pF; smaller ones (the SRAM outputs') by a
+# second pass at share times 64 fF, the SRAMs' limit. OpenSTA checks the tighter of
+# the design's and the cell's limit, so a large design limit restores the cells'.
 proc capacitance_violators {limit_pf} {
     set_max_capacitance $limit_pf [current_design]
     with_output_to_variable report {report_check_types -max_capacitance -violators -corner slow}
+    set_max_capacitance 100 [current_design]
+    return [violating_pins $report]
+}
+
+# Output pins whose transition on the slow corner exceeds slew_ns.
+proc slew_violators {slew_ns} {
+    set_max_transition $slew_ns [current_design]
+    with_output_to_variable report {report_check_types -max_slew -violators -corner slow}
+    set_max_transition 100 [current_design]
+    set outputs {}
+    foreach name [violating_pins $report] {
+        set pin [find_pin $name]
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+            lappend outputs $name
+        }
+    }
+    return $outputs
+}
+
+proc violating_pins {report} {
     set pins {}
     foreach line [split $report "\n"] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
@@ -98,16 +119,29 @@ proc capacitance_violators {limit_pf} {
     return $pins
 }
 
-proc fix_capacitance {share} {
+# Reports print names without escapes: a bracket is either part of an instance's name
+# (a register's) or a bus subscript (an SRAM's pin), so both readings are tried.
+proc find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $pin
+}
+
+# Each such driver, and each whose output slews slower than slew_ns (a weak gate on a
+# long net, 1.6 ns of delay on top-r4's worst path), is relieved beside its pin.
+proc fix_loads {share slew_ns} {
     set block [ord::get_db_block]
     set wide [capacitance_violators [expr {$share * 0.30}]]
     set sram [lsearch -all -inline -glob [capacitance_violators [expr {$share * 0.064}]] *u_macro/*]
-    set_max_capacitance 100 [current_design]
+    set slow [slew_violators $slew_ns]
+    puts "ECO: loads: [llength $wide] over [expr {$share * 0.30}] pF, [llength $sram] SRAM outputs over\
+        [expr {$share * 64}] fF, [llength $slow] outputs slower than $slew_ns ns"
     set resized 0
     set inserted 0
-    foreach pin_name [lsort -unique [concat $wide $sram]] {
-        # Reports print names without the escapes that brackets in them need.
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    foreach pin_name [lsort -unique [concat $wide $sram $slow]] {
+        set pin [find_pin $pin_name]
         if {[llength $pin] != 1} {
             continue    ;# a port: its buffer is the port buffer
         }
@@ -131,7 +165,7 @@ proc fix_capacitance {share} {
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name eco_cap_[incr inserted] -net_name eco_cap_net_$inserted
     }
-    puts "ECO: capacitance: $resized buffers resized, $inserted buffers inserted"
+    puts "ECO: loads: $resized buffers resized, $inserted buffers inserted"
 }
 
 # Clock sinks farther than max_um from their leaf driver get a buffer of their own at
@@ -198,7 +232,7 @@ set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 if {$eco_repair_design} {
-    fix_capacitance 0.9
+    fix_loads 0.8 1.2
     fix_clock_leaves 300.0
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering
