@@ -167,10 +167,13 @@ cut_rows
 
 # cut_rows left one row under the north partitions' south edge (top-r3: ROW_426_3,
 # 762.72 to 1138.56 um, one row height inside u_chan0), whose supply rails then
-# shorted the partition's Metal1. Every row is checked against every macro here,
-# and the part of a row that a macro covers is taken out.
+# shorted the partition's Metal1, and the row below it abutting the edge (top-r5):
+# a cell's rails reach 0.22 um past its row, into the partition. Every row is checked
+# against every macro here, the macro taken 0.5 um larger above and below, and the
+# part of a row that the macro covers is taken out.
 proc trim_rows_under_macros {} {
     set block $::block
+    set rail_reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
     set trimmed 0
     foreach inst [$block getInsts] {
         if {![$inst isBlock]} {
@@ -180,7 +183,7 @@ proc trim_rows_under_macros {} {
         foreach row [$block getRows] {
             set rbox [$row getBBox]
             if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]
-                    || [$rbox yMax] <= [$box yMin] || [$rbox yMin] >= [$box yMax]} {
+                    || [$rbox yMax] <= [$box yMin] - $rail_reach || [$rbox yMin] >= [$box yMax] + $rail_reach} {
                 continue
             }
             set site [$row getSite]

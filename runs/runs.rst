@@ -4,7 +4,7 @@ Runs
 All runs are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.22 ns setup
 uncertainty. Placement figures use ideal clocks and placement parasitics; routed runs
 give the figures of the full ``signoff run`` (extracted parasitics, propagated clocks,
-hold at the fast corner). Runs up to top-p4 used 4 threads, later ones 8. Hold is not
+hold at the fast corner). Runs up to top-p4 used 4 threads, later ones 8, and top-r3 on 12; the routed partition (chan-r3) used 6 in detailed routing. Hold is not
 judged before the clock tree. Area is standard-cell area without macros or fill.
 
 .. list-table::
@@ -175,7 +175,8 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - -0.30
      - 0.051 (fast, estimate)
      - 0
-     - not run   * - top-r2
+     - not run
+   * - top-r2
      - ofdr_top
      - top-r1 with only the pin-to-port-buffer nets held; detailed route (14 threads) reached 0 violations, then antenna repair stopped on a held pin net
      - detailed route (not saved)
@@ -186,5 +187,27 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - 0.045 (fast, estimate)
      - 0
      - 0 (router), 22 antenna nets
+   * - top-r3
+     - ofdr_top
+     - top-r2 with the hold lifted around antenna repair and 392 diodes at the partitions' edges; ECO removes rebuffer chains, repair_design
+     - sign-off run (FAIL: shorts of a row under u_chan0, capacitance, clock slew)
+     - 103,036
+     - 914,889
+     - 0.157
+     - 0.0
+     - 0.049
+     - 0
+     - 0 (deck); 2 rail shorts (routing check)
+   * - top-r4
+     - ofdr_top
+     - from the floorplan: rows trimmed under macros; ECO buffers drivers above 90% of their capacitance limit and splits far clock leaves
+     - sign-off timing (4 SRAM outputs and one gate over their capacitance limit)
+     - 102,992
+     - 915,258
+     - 0.005
+     - 0.0
+     - 0.027
+     - 0
+     - 0 (router)
 
 Records of the runs that decided something follow in the files beside this one.
