@@ -22,7 +22,7 @@ that test or run has been done.
      - high
      - vertical TopMetal1 straps over the arm and both channels
      - top power-grid stage; signoff grid and ir
-     - signoff grid and ir pass at both levels (chan-r3; top-r5: 0.084% on VDD, 0.076% on VSS with ideal supplies at the TopMetal2 pins)
+     - signoff grid and ir pass at both levels (chan-r3; top-r6: 0.083% on VDD, 0.072% on VSS with ideal supplies at the TopMetal2 pins)
    * - R2
      - idle gating stopped ``adc_if``, so pair 0 of the next sweep was lost
      - high
@@ -52,7 +52,7 @@ that test or run has been done.
      - medium
      - delay cells on every SRAM input, counted in the hold budget
      - hold at both corners after the tree; hold-buffer area script
-     - sign-off hold +0.052 ns (chan-r3) and +0.027 ns (top-r5) at the fast corner, SRAM inputs included; hold cells 0.95% and 1.05% of cell area
+     - sign-off hold +0.052 ns (chan-r3) and +0.046 ns (top-r6) at the fast corner, SRAM inputs included; hold cells 0.95% and 0.96% of cell area
    * - R7
      - the real split pairs Z[k] and Z[512-k] in one bank for 170 pairs
      - medium
@@ -76,13 +76,13 @@ that test or run has been done.
      - medium
      - mean insertion 4.8 ns, no sink above 5.1 ns, padding in the trunk
      - clock report script on the routed top
-     - clock report on top-r5 and chan-r3 with sign-off's slow parasitics: latest sink 4.884 ns (limit 5.1), mean 4.590 ns, 0.21 ns under the 4.8 ns target (the trunk was padded on placement parasitics); partition clock pins 3.158 to 3.162 ns
+     - clock report on top-r6 and chan-r3 with sign-off's slow parasitics: latest sink 4.888 ns (limit 5.1), mean 4.600 ns, 0.20 ns under the 4.8 ns target (the trunk was padded on placement parasitics); partition clock pins 3.126 to 3.166 ns
    * - R11
      - 3.1 ns of unshared clock path cost 0.31 ns OCV and failed hold on 430 cross-level bits
      - medium
      - padding before the branch, short unshared branches, port registers within 0.3 ns of the mean
      - flat timing at both corners; signoff clocks
-     - flat timing of top-r5 with chan-r3, both modes, slow and fast: setup +0.077 ns, hold +0.027 ns; skew across both levels 0.500 ns; signoff clocks pass at both levels
+     - flat timing of top-r6 with chan-r3, both modes, slow and fast: setup +0.077 ns, hold +0.046 ns; skew across both levels 0.455 ns; signoff clocks pass at both levels
    * - R12
      - 14 um2 a cell and an unstated halo gave 67% utilization
      - medium

@@ -209,5 +209,37 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - 0.027
      - 0
      - 0 (router)
+   * - top-r5
+     - ofdr_top
+     - ECO again on top-r4's route: both readings of a pin name, 80% load share, drivers slower than 1.2 ns relieved
+     - full sign-off run (FAIL: a cell rail of the row abutting u_chan0)
+     - 103,037
+     - 916,911
+     - 0.177
+     - 0.0
+     - 0.027
+     - 0
+     - 0 (deck); 1 rail short (routing check)
+   * - top-r6
+     - ofdr_top
+     - from the floorplan: the row abutting a macro is trimmed as well
+     - full sign-off run: SIGNOFF OPEN, 29 passed, mutants open (pending)
+     - 103,427
+     - 915,717
+     - 0.263
+     - 0.0
+     - 0.046
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
+
+``make signoff`` from a clean checkout (``git clone`` of commit ea0ee0f, ``make signoff
+NUM_THREADS=4`` at lower priority, on a machine that was running top-r4 to top-r6,
+their sign-off runs and idle-power simulations at the same time): started 03:04; the
+partition's GDS and abstracts at 03:57 (53 minutes with synthesis); the top's GDS at
+05:49 (2 hours 45 minutes in all, 62 minutes of it in the top's detailed route); the
+partition's sign-off run ended ``SIGNOFF PASS ofdr_chan: 28 passed``, so the partition
+rebuilds to a signed-off result with 4 threads. The top's run on that commit's flow
+reproduces top-r4's row fault (the routing check's rail short), as expected. The run
+was stopped before its own checks ended, so the target as a whole is not timed.

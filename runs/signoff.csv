@@ -15,3 +15,20 @@ ofdr_chan,setup_slack_ns,0.044628
 ofdr_chan,synth_cells,24252
 ofdr_chan,timed_endpoints,15838
 ofdr_chan,wire_length_um,1.28191e+06
+ofdr_top,bench_cycles,88747
+ofdr_top,bench_idle_end_ns,497677
+ofdr_top,bench_idle_start_ns,351677
+ofdr_top,bench_sweep_cycles,20480
+ofdr_top,cell_area_um2,915717
+ofdr_top,core_area_um2,5.72779e+06
+ofdr_top,die_area_um2,5.75457e+06
+ofdr_top,excepted_endpoints,13028
+ofdr_top,exceptions,12
+ofdr_top,hold_slack_ns,0.045512
+ofdr_top,max_delays_ns,22.3
+ofdr_top,period_ns,7.3
+ofdr_top,power_mw,133.05
+ofdr_top,setup_slack_ns,0.263356
+ofdr_top,synth_cells,44607
+ofdr_top,timed_endpoints,39290
+ofdr_top,wire_length_um,2.47e+06
