@@ -241,5 +241,5 @@ partition's GDS and abstracts at 03:57 (53 minutes with synthesis); the top's GD
 05:49 (2 hours 45 minutes in all, 62 minutes of it in the top's detailed route); the
 partition's sign-off run ended ``SIGNOFF PASS ofdr_chan: 28 passed``, so the partition
 rebuilds to a signed-off result with 4 threads. The top's run on that commit's flow
-reproduces top-r4's row fault (the routing check's rail short), as expected. The run
+reproduces top-r5's row fault (the routing check's rail short at u_chan0), as expected. The run
 was stopped before its own checks ended, so the target as a whole is not timed.
