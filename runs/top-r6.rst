@@ -69,10 +69,12 @@ partition's of chan-r3):
                   2,163 top cycles)
    ir_sum         VDD 0.04% + 0.08% = 0.12%, VSS 0.04% + 0.07% = 0.11%     pass
                   (partition chan-r3 + top-r6, at most 3%)
-   idle_power     run on top-r5's netlists: 7.1% (11.598 mW idle against     pass
-                  164.040 mW at full load, typical corner, 81 minutes); the
-                  run on top-r6's netlists had not finished when this record
-                  was written
+   idle_power     run on top-r5's netlists: 7.1% (11.6 mW idle against         pass
+                  164.0 mW at full load, typical corner, 81 minutes; the power
+                  report then printed three significant digits, so the totals
+                  hold to about 1 mW, and top-r3's run gave the same figures);
+                  the script now prints six; the run on top-r6's netlists had
+                  not finished when this record was written
 
 Clock insertion at the slow corner, from the clock report (both levels, sign-off's
 slow parasitics): partition clock pins u_chan0 3.160, u_chan1 3.126, u_chan2 3.140,

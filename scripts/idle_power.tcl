@@ -19,7 +19,8 @@ if {[catch {
     read_sdc constraints/ofdr_top_func.sdc
     set_propagated_clock [all_clocks]
     read_vcd -scope ofdr_tb/dut $::env(POWER_VCD)
-    report_power
+    # Six digits: with the default three, a total of 166 mW reads to the nearest mW.
+    report_power -digits 6
 } message]} {
     puts "FAIL  $message"
     exit 1
