@@ -238,8 +238,11 @@ Records of the runs that decided something follow in the files beside this one.
 NUM_THREADS=4`` at lower priority, on a machine that was running top-r4 to top-r6,
 their sign-off runs and idle-power simulations at the same time): started 03:04; the
 partition's GDS and abstracts at 03:57 (53 minutes with synthesis); the top's GDS at
-05:49 (2 hours 45 minutes in all, 62 minutes of it in the top's detailed route); the
+05:49 (2 hours 45 minutes in all, 62 minutes of it in the top's detailed route). The
 partition's sign-off run ended ``SIGNOFF PASS ofdr_chan: 28 passed``, so the partition
 rebuilds to a signed-off result with 4 threads. The top's run on that commit's flow
-reproduces top-r5's row fault (the routing check's rail short at u_chan0), as expected. The run
-was stopped before its own checks ended, so the target as a whole is not timed.
+ended ``SIGNOFF FAIL``: it reproduces top-r5's row fault (the routing check's rail
+short at u_chan0) and the SRAM outputs that the ECO of that commit skipped, and that
+commit's pending list still held rows for a top without a routed database. The run
+was stopped at 07:00, 3 hours 56 minutes in, during its own checks, so the target as a
+whole is not timed.

@@ -72,9 +72,11 @@ partition's of chan-r3):
    idle_power     run on top-r5's netlists: 7.1% (11.6 mW idle against         pass
                   164.0 mW at full load, typical corner, 81 minutes; the power
                   report then printed three significant digits, so the totals
-                  hold to about 1 mW, and top-r3's run gave the same figures);
-                  the script now prints six; the run on top-r6's netlists had
-                  not finished when this record was written
+                  hold to about 1 mW, and top-r3's run gave the same figures).
+                  On top-r6's netlists the two simulations passed (77 minutes)
+                  and the power step failed: OpenSTA stopped in reading the
+                  idle window's VCD with "Error: stoll", with and without the
+                  six-digit report; not investigated further              FAIL
 
 Clock insertion at the slow corner, from the clock report (both levels, sign-off's
 slow parasitics): partition clock pins u_chan0 3.160, u_chan1 3.126, u_chan2 3.140,

@@ -29,7 +29,7 @@ of chan-r3 and top-r6 are in `runs/signoff.csv`, which the sign-off command wrot
 | clock skew across both levels | <= 0.7 ns | 0.455 ns | top-r6 with chan-r3, scripts/clock_report |
 | partition clock pins, SRAM clock pins | reported | 3.126 to 3.166 ns at the partition pins; SRAM pins in `runs/top-r6.rst` | scripts/clock_report |
 | hold buffers | < 10% of cell area | 0.95% partition (chan-r3), 0.96% top (top-r6) | scripts/hold_buffers |
-| idle power | <= 15% of full load | 7.1% (11.6 mW idle against 164.0 mW, final netlists and sign-off parasitics of top-r5, typical corner); the run on top-r6 is listed as pending | scripts/idle_power |
+| idle power | <= 15% of full load | 7.1% (11.6 mW idle against 164.0 mW, final netlists and sign-off parasitics of top-r5, typical corner); the run on top-r6 failed in its power step (listed as open) | scripts/idle_power |
 | static IR drop per rail, both levels | <= 3% | 0.12% VDD, 0.11% VSS (partition 0.04% + top 0.08% / 0.07%, ideal supplies at each level's pins) | sign-off ir, scripts/ir_sum |
 | power at full load, typical corner | reported | 133.05 mW (top with the partitions' own runs) | top-r6 |
 | partition utilization at start | 54% | 54.0% | chan-r3 floorplan |
@@ -74,15 +74,17 @@ Open (each also in `signoff/pending` where sign-off judges it):
   ratios of about 227 and 200.5 (limit 200; the notes let up to 220 stand). Sign-off
   does not judge this deck, and the nets were not traced further (`runs/top-r6.rst`).
 - The residual retardance bias of the S1 fix with a tapered window (design review).
-- Idle power on the signed-off top-r6 netlists: the 80-minute simulation had not
-  finished; the figure above is top-r5's.
+- Idle power on the signed-off top-r6 netlists: both simulations passed, and the
+  power step failed (OpenSTA's VCD reader stopped with "Error: stoll" on the idle
+  window); not investigated. The figure above is top-r5's.
 - Synthesis maps with the kit's own copy of the cell Liberty (revision 0.1.4), while
   the physical flow, sign-off and the own timing checks read the flow platform's copy
   (revision 0.1.3); the two differ in delays. Found while calibrating the flat-timing
   script; synthesis has not been moved to the platform's copy.
 - `make signoff` from a clean checkout (4 threads, commit ea0ee0f, on a machine busy
-  with the runs above) reached GDS of both levels in 2 hours 45 minutes; its sign-off
-  runs and own checks did not finish within the session, so the whole target is not
+  with the runs above) reached GDS of both levels in 2 hours 45 minutes, and its
+  partition sign-off run passed; its top run showed that commit's known faults, and it
+  was stopped during its own checks at 3 hours 56 minutes, so the whole target is not
   timed (see `runs/runs.rst`).
 
 ## Use
