@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at RTL freeze: 1,099.20 x 948.78 um, 54% start utilization
+max = 1042900

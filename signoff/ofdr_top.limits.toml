@@ -97,3 +97,7 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_sweep_cycles"   # FIGURE sweep_cycles from the sustained workload run
 max = 20480
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at RTL freeze: 2,242.08 x 2,566.62 um
+max = 5754600
