@@ -2,7 +2,9 @@
 
 PLATFORM     := ihp-sg13g2
 KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB_DIR := $(KIT_DIR)/sg13g2_stdcell/lib
+# Liberty from the flow's platform, the copy that sign-off reads, so that synthesis,
+# repair and sign-off time the same cells.
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB_DIR := $(KIT_DIR)/sg13g2_sram/lib
 SRAM_LEF_DIR := $(KIT_DIR)/sg13g2_sram/lef
 SRAM_GDS_DIR := $(KIT_DIR)/sg13g2_sram/gds
