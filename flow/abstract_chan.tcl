@@ -1,5 +1,6 @@
 source flow/settings_common.tcl
 source flow/settings_chan.tcl
+source flow/lef_antenna.tcl
 
 # One corner per session: with several loaded, the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the top.
@@ -31,5 +32,6 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir
 # Each routing layer is obstructed whole, so that the top routes over the partition
 # only on TopMetal1 and above.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.bare.lef
+    annotate_lef_antenna $build_dir/$design.bare.lef $build_dir/$design.lef [list $::cell_lef]
 }

@@ -20,19 +20,17 @@ proc repair_antennas_on_held_nets {args} {
     return -options $options $message
 }
 
-# The partition's abstract has no antenna values, so check_antennas at the top sees
-# neither the gates behind the partition's inputs nor the drivers behind its outputs,
-# and a net across the partition's edge can break the rule in the GDS while the check
-# passes. Each such net gets a diode of its own at the top: beside the partition's
-# input pin, and beside each top gate that a partition output drives. The diodes are
-# placed before global routing and legalized with the rest.
+# The partition's abstract gives each pin the gate and diffusion areas behind it, but
+# not the partition's own wire to them, so a net across the partition's edge gets a
+# diode of its own at the top as well: beside the partition's input pin, and beside
+# each top gate that a partition output drives. The diodes are placed before global
+# routing and legalized with the rest.
 proc place_partition_diodes {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     set diode_width [$master getWidth]
     set count 0
     foreach inst [$block getInsts] {
-        # SRAM views carry antenna values; only the partition's abstract lacks them.
         if {![$inst isBlock] || [[$inst getMaster] getName] ne $::partition} {
             continue
         }
@@ -68,6 +66,35 @@ proc place_partition_diodes {} {
     }
     global_connect
     puts "partition diodes: $count"
+    return $count
+}
+
+# Inside the partition, each gate that an input port reaches gets a diode beside it, so
+# that the gate is protected whatever wire the top draws to the pin, and the abstract
+# shows the diode's diffusion on the pin.
+proc place_input_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set diode [odb::dbInst_create $block $master "input_diode_$count"]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr count
+        }
+    }
+    global_connect
+    puts "input diodes: $count"
     return $count
 }
 

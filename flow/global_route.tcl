@@ -18,8 +18,10 @@ set_dont_use $dont_use_cells
 
 if {[info exists ::partition]} {
     place_partition_diodes
-    legalize $build_dir/6_grt_failed.odb
+} else {
+    place_input_diodes
 }
+legalize $build_dir/6_grt_failed.odb
 
 # GLOBAL ROUTE
 

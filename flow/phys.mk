@@ -72,7 +72,7 @@ $(CHAN_DIR)/4_place.png: $(CHAN_DIR)/4_place.odb
 	$(call save_image,$<,$@)
 
 $(CHAN_DIR)/8_abstract.hash: $(CHAN_DIR)/final.odb FORCE
-	$(call stamp,$@,$< $(foreach corner,$(CHAN_CORNERS),$(CHAN_DIR)/final.$(corner).spef) flow/abstract_chan.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
+	$(call stamp,$@,$< $(foreach corner,$(CHAN_CORNERS),$(CHAN_DIR)/final.$(corner).spef) flow/abstract_chan.tcl flow/lef_antenna.tcl $(CHAN_SDC) $(CHAN_SETTINGS),$(OPENROAD_VERSION))
 
 # One OpenROAD session for each corner's timing view; the LEF comes with the slow one.
 $(CHAN_DIR)/ofdr_chan.lef: $(CHAN_DIR)/8_abstract.hash
