@@ -213,6 +213,101 @@ proc fix_clock_leaves {max_um} {
     }
 }
 
+# TRUNK PADDING ON ROUTED PARASITICS
+# The clock stage pads the trunk on placement parasitics, which overstated the routed
+# insertion delay by about 0.25 ns in top-r6 (mean 4.60 ns against the plan's 4.8 ns).
+# Here cells go ahead of the trunk driver, one at a time and the largest that fits,
+# until the mean over both levels' sinks reaches the target or the next cell would put
+# the latest sink past max_ns. A partition's sinks count at its clock pin's arrival plus
+# the latencies that its final clock report gives.
+proc partition_clock_figures {} {
+    set channel [open $::partition_dir/final_clock.rpt]
+    set text [read $channel]
+    close $channel
+    foreach key {mean_latency_ns sinks max_latency_ns} {
+        if {![regexp "$key\\s+(\\S+)" $text -> value]} {
+            error "no $key in $::partition_dir/final_clock.rpt"
+        }
+        dict set figures $key $value
+    }
+    return $figures
+}
+
+proc clock_spread {} {
+    set partition [partition_clock_figures]
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [list $::partition]] clk] {
+        lappend times [sta::time_sta_ui [dict get $corners slow]]
+    }
+    set sum [tcl::mathop::+ {*}$times]
+    set count [llength $times]
+    set latest [tcl::mathfunc::max {*}$times]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isBlock] || [[$inst getMaster] getName] ne $::partition} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/clk]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        set at_pin [sta::time_sta_ui [dict get $arrival clk slow]]
+        set sum [expr {$sum + [dict get $partition sinks] * ($at_pin + [dict get $partition mean_latency_ns])}]
+        incr count [dict get $partition sinks]
+        set latest [expr {max($latest, $at_pin + [dict get $partition max_latency_ns])}]
+    }
+    return [list [expr {$sum / $count}] $latest]
+}
+
+proc pad_trunk {target_ns max_ns} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {[string match trunk_driver_* [$inst getName]]} {
+            lappend drivers $inst
+        }
+    }
+    if {[llength $drivers] != 1} {
+        error "expected one trunk driver, found [llength $drivers]"
+    }
+    set driver [lindex $drivers 0]
+    set driver_input [$driver findITerm A]
+    lassign [$driver getLocation] x y
+    lassign [clock_spread] mean latest
+    puts "ECO: trunk: mean [format %.3f $mean] ns, latest [format %.3f $latest] ns before padding"
+    set added 0
+    while {$target_ns - $mean > 0.02 && $added < 20} {
+        set placed 0
+        foreach master_name {sg13g2_dlygate4sd3_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+            set net [$driver_input getNet]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_trunk_$added]
+            set cell_net [odb::dbNet_create $block eco_trunk_net_$added]
+            $cell_net setSigType CLOCK
+            $driver_input disconnect
+            $driver_input connect $cell_net
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $cell_net
+            $cell setLocation $x [expr {$y - ($added + 1) * 3780}]
+            $cell setPlacementStatus PLACED
+            lassign [clock_spread] new_mean new_latest
+            if {$new_latest <= $max_ns && $new_mean <= $target_ns + 0.05} {
+                set mean $new_mean
+                set latest $new_latest
+                set placed 1
+                puts "ECO: trunk: $master_name added, mean [format %.3f $mean] ns, latest [format %.3f $latest] ns"
+                break
+            }
+            $driver_input disconnect
+            $driver_input connect $net
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $cell_net
+        }
+        if {!$placed} {
+            break
+        }
+        incr added
+    }
+    puts "ECO: trunk: $added cells, mean [format %.3f $mean] ns, latest [format %.3f $latest] ns\
+        (target $target_ns ns, latest at most $max_ns ns)"
+}
+
 # The partition's routed database (chan-r3) was repaired without the chain removal and
 # the design repair below, and passes sign-off as it is; both run at the top, whose
 # global route left the chains and undercounted its long wires.
@@ -227,11 +322,14 @@ if {[llength $chained] > 0} {
 # global route's estimates undercounted break slew and capacitance limits: repaired
 # with a margin first. Buffering in setup repair is left out, since it builds its trees
 # from global routes that a routed database lacks (RSZ-0074 in top-r3).
-set eco_setup_margin 0.05
+# The partition's repair in a trial with the platform's Liberty met +0.083 ns and lost
+# 0.088 ns once its three resized cells were rerouted, so it works to a larger margin.
+set eco_setup_margin [expr {$design eq "ofdr_top" ? 0.05 : 0.15}]
 set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 if {$eco_repair_design} {
+    pad_trunk 4.8 5.02
     fix_loads 0.8 1.2
     fix_clock_leaves 300.0
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
