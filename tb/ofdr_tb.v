@@ -46,6 +46,8 @@ reg [8*16-1:0] test;
 
 reg clk = 1'b0;
 reg reg_clk = 1'b0;
+reg clk_running = 1'b1;
+reg reg_clk_running = 1'b1;
 reg rst_n = 1'b0;
 reg reg_rst_n = 1'b0;
 
@@ -105,12 +107,21 @@ initial begin
     if (!$value$plusargs("test=%s", test))
         test = "workload";
     reg_offset_ns = 3.1 + (seed % 41);
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+        #(period_ns / 2.0);
+        if (clk_running || clk)
+            clk = ~clk;
+    end
 end
 
+// A stopped clock halts low, on its own grid, so it restarts in the same phase.
 initial begin
     #(reg_offset_ns);
-    forever #25.0 reg_clk = ~reg_clk;
+    forever begin
+        #25.0;
+        if (reg_clk_running || reg_clk)
+            reg_clk = ~reg_clk;
+    end
 end
 
 // VECTORS
@@ -1027,10 +1038,77 @@ task automatic reset_and_restart;
     end
 endtask
 
+// Core reset with both clocks stopped. A write is taken by the port register just before
+// reg_clk stops, rst_n pulses, and reg_rst_n falls 25 ns after the first reg_clk edge that
+// follows. With tail set, the port comes from an acknowledged read whose acknowledge is
+// still in the reg_clk synchronizer, because clk stopped before the core saw reg_req fall.
+// rst_n clears that synchronizer, so the outcome must not depend on the tail.
+task automatic stopped_clock_reset(input tail, input [31:0] written, output [31:0] outcome);
+    integer waited;
+    begin
+        waited = 0;
+        @(negedge reg_clk);
+        if (tail) begin
+            reg_req = 1'b1;
+            reg_write = 1'b0;
+            reg_addr = ADDR_ID;
+            reg_wdata = 32'd0;
+            @(negedge reg_clk);
+            while (reg_ack !== 1'b1 && waited < 40) begin
+                @(negedge reg_clk);
+                waited = waited + 1;
+            end
+            if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+                $display("ERROR cycle %0d: read of ID before the stopped clocks gave reg_ack %b reg_rdata %h",
+                         cycle, reg_ack, reg_rdata);
+                error_found;
+            end
+        end
+        clk_running = 1'b0;
+        reg_req = 1'b0;
+        while (reg_ack !== 1'b0 && waited < 40) begin
+            @(negedge reg_clk);
+            waited = waited + 1;
+        end
+
+        // write taken by the port register, then reg_clk halts
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = ADDR_STEP;
+        reg_wdata = written;
+        @(negedge reg_clk);
+        reg_clk_running = 1'b0;
+
+        #5.0;
+        core_reset_time = $realtime;
+        rst_n = 1'b0;
+        #0.5;
+        if (reg_ack !== 1'b0 || res_valid !== 1'b0) begin
+            $display("ERROR cycle %0d: reg_ack %b res_valid %b with rst_n low and the clocks stopped",
+                     cycle, reg_ack, res_valid);
+            error_found;
+        end
+        #9.5;
+        clk_running = 1'b1;
+        #90.0;
+        rst_n = 1'b1;
+        wait_cycles(20);
+
+        // reg_rst_n half a cycle after the first reg_clk edge
+        reg_clk_running = 1'b1;
+        @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_reset_pulse;
+        reg_read_word(ADDR_STEP, outcome);
+    end
+endtask
+
 task automatic test_core_reset;
     integer k;
     integer target;
     reg [31:0] value;
+    reg [31:0] baseline;
+    reg [31:0] written;
     reg        done;
     begin
         watchdog_cycles = 260000;
@@ -1114,6 +1192,23 @@ task automatic test_core_reset;
         expect_sweeps(3);
         expect_counters(1, 0, 0);
         reg_expect(ADDR_LAST_D, {22'd0, sweep_d[7]});
+
+        // clocks stopped through the reset, from an idle port and from an acknowledge tail
+        written = 32'h5000;
+        written[11:0] = $urandom % 4096;
+        stopped_clock_reset(1'b0, written, baseline);
+        stopped_clock_reset(1'b1, written, value);
+        $display("stopped clocks: STEP %h from an idle port, %h after an acknowledge tail", baseline, value);
+        if (baseline !== written) begin
+            $display("ERROR cycle %0d: write taken before the stopped clocks reads back %h, expected %h",
+                     cycle, baseline, written);
+            error_found;
+        end
+        if (value !== baseline) begin
+            $display("ERROR cycle %0d: write after an acknowledge tail reads back %h, from an idle port %h",
+                     cycle, value, baseline);
+            error_found;
+        end
     end
 endtask
 
@@ -1235,12 +1330,111 @@ task automatic test_reg_reset;
 endtask
 
 // BOTH RESETS
+localparam RESET_PORT = 0;
+localparam RESET_CORE = 1;
+localparam RESET_BOTH = 2;
+
+// The reset falls offset clk periods after reg_req rises for a write or read of STEP, and
+// STEP is read back by a request raised in the first reg_clk cycle after the reset ends.
+// A request that rst_n alone interrupts is still pending at the release and goes first.
+// last is set once the reset fell after the access had ended.
+task automatic reset_in_access(input integer kind, input write, input integer offset, output last);
+    reg [31:0] previous;
+    reg [31:0] written;
+    reg [31:0] value;
+    reg [31:0] after;
+    reg [31:0] expected;
+    reg        done;
+    reg        after_done;
+    reg        released;
+    realtime   reset_time;
+    realtime   access_ack;
+    realtime   access_end;
+    begin
+        previous = 32'hA000 + offset;
+        written = 32'h5000 + offset;
+        reg_write_word(ADDR_STEP, previous);
+        released = 1'b0;
+        reset_time = 0;
+        fork
+            begin
+                wait (reg_req === 1'b1);
+                #(offset * period_ns);
+                reset_time = $realtime;
+                case (kind)
+                    RESET_PORT: reg_reset_pulse;
+                    RESET_CORE: core_reset_pulse;
+                    default:    both_reset_pulse;
+                endcase
+                released = 1'b1;
+            end
+            begin
+                reg_access(write, ADDR_STEP, written, value, done);
+                access_ack = ack_time;
+                access_end = $realtime;
+                wait (released);
+                reg_access(1'b0, ADDR_STEP, 32'd0, after, after_done);
+            end
+        join
+        last = (reset_time > access_end);
+
+        // outcome
+        expected = (kind == RESET_PORT) ? previous : 32'h40;
+        if (write && kind == RESET_PORT && (done || after === written))
+            expected = written;
+        if (write && kind == RESET_CORE && access_ack > reset_time)
+            expected = written;
+        if (!after_done || after !== expected) begin
+            $display("ERROR cycle %0d: %0s cut by %0s %0d cycles after reg_req: STEP reads %h (done %b), expected %h",
+                     cycle, write ? "write" : "read", kind == RESET_PORT ? "reg_rst_n" : kind == RESET_CORE ? "rst_n" : "both resets",
+                     offset, after, after_done, expected);
+            error_found;
+        end
+        if (kind == RESET_CORE && !done) begin
+            $display("ERROR cycle %0d: %0s pending across rst_n %0d cycles after reg_req did not complete",
+                     cycle, write ? "write" : "read", offset);
+            error_found;
+        end
+        if (!write && done && value !== ((kind == RESET_PORT || access_ack < reset_time) ? previous : 32'h40)) begin
+            $display("ERROR cycle %0d: read cut by %0s %0d cycles after reg_req gave %h, STEP was %h",
+                     cycle, kind == RESET_PORT ? "reg_rst_n" : kind == RESET_CORE ? "rst_n" : "both resets",
+                     offset, value, previous);
+            error_found;
+        end
+    end
+endtask
+
+task automatic step_resets_through_access;
+    integer kind;
+    integer access;
+    integer offset;
+    integer steps;
+    reg     last;
+    begin
+        steps = 0;
+        for (kind = RESET_PORT; kind <= RESET_BOTH; kind = kind + 1) begin
+            for (access = 0; access < 2; access = access + 1) begin
+                last = 1'b0;
+                for (offset = 0; !last && offset < 120; offset = offset + 1) begin
+                    reset_in_access(kind, access == 0, offset, last);
+                    steps = steps + 1;
+                end
+                if (!last) begin
+                    $display("ERROR cycle %0d: reset steps did not pass the end of the access", cycle);
+                    error_found;
+                end
+            end
+        end
+        $display("reset steps: %0d", steps);
+    end
+endtask
+
 task automatic test_both_resets;
     integer k;
     reg [31:0] value;
     reg        traffic_done;
     begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 330000;
         start_up;
         load_window;
         configure_engine;
@@ -1275,6 +1469,15 @@ task automatic test_both_resets;
         end
         wait_cycles(200);
         expect_sweeps(2);
+
+        // each clk cycle of a write and of a read, under each reset
+        step_resets_through_access;
+        configure_engine;
+        drive_sweep(GOOD, 0, 1);
+        wait_sweeps(3, 12000);
+        wait_cycles(200);
+        expect_sweeps(3);
+        expect_counters(1, 0, 0);
     end
 endtask
 
