@@ -25,15 +25,22 @@ FINAL_TOP_SPEF     ?= $(SIGNOFF_OUT)/ofdr_top/parasitics/{corner}.spef
 
 OWN_CHECKS := fourstate scan utilization hold-buffers clocks flat-timing idle-power ir
 
+# The checks run side by side; each leaves a pass mark, and a check without one failed.
+OWN_JOBS ?= 4
+OWN_RESULTS := build/checks/results
+
 check-own:
-	@pass=0; fail=0; \
-	for check in $(OWN_CHECKS); do \
-		echo "=== $$check"; \
-		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check; then pass=$$((pass + 1)); \
-		else fail=$$((fail + 1)); echo "FAILED: $$check"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@rm -rf $(OWN_RESULTS); mkdir -p $(OWN_RESULTS); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(OWN_JOBS) --output-sync=target \
+		$(addprefix own-,$(OWN_CHECKS)); \
+	pass=$$(ls $(OWN_RESULTS) | grep -c '\.pass$$'); \
+	echo "$$pass passed, $$(( $(words $(OWN_CHECKS)) - pass )) failed"; \
+	test $$pass -eq $(words $(OWN_CHECKS))
+
+own-%:
+	@echo "=== $*"; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$*; then touch $(OWN_RESULTS)/$*.pass; \
+	else echo "FAILED: $*"; fi
 
 check-fourstate:
 	scripts/fourstate_sim
@@ -55,7 +62,7 @@ check-flat-timing:
 	scripts/flat_timing $(FINAL_TOP_NETLIST) '$(FINAL_TOP_SPEF)' $(FINAL_CHAN_NETLIST) '$(FINAL_CHAN_SPEF)'
 
 check-idle-power:
-	scripts/idle_power $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
+	scripts/idle_power --report runs/idle_power.txt $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
 		$(subst {corner},typ_1p20V_25C,$(FINAL_TOP_SPEF)) $(subst {corner},typ_1p20V_25C,$(FINAL_CHAN_SPEF))
 
 check-ir:
