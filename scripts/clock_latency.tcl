@@ -45,7 +45,11 @@ proc largest_clock_fanout {block port} {
 }
 
 if {[catch {
-    foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SDC) {*}$::env(CLOCK_LIBS)] {
+    set corner $::env(CLOCK_CORNER)
+    if {![info exists ::cell_corner($corner)]} {
+        error "unknown corner $corner"
+    }
+    foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SDC) $::env(CLOCK_SPEF) {*}$::env(CLOCK_LIBS)] {
         require $path
     }
     read_db $::env(CLOCK_DB)
@@ -59,7 +63,7 @@ if {[catch {
         }
     }
 
-    read_kit_libs slow
+    read_kit_libs $corner
     foreach lib $::env(CLOCK_LIBS) {
         read_liberty $lib
     }
@@ -67,14 +71,7 @@ if {[catch {
     set_propagated_clock [all_clocks]
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    if {$::env(CLOCK_SPEF) ne ""} {
-        require $::env(CLOCK_SPEF)
-        read_spef $::env(CLOCK_SPEF)
-    } else {
-        set_kit_rc
-        estimate_parasitics -placement
-        puts "note: no SPEF, parasitics estimated from placement"
-    }
+    read_spef $::env(CLOCK_SPEF)
 
     # SINKS
     set out [open $::env(CLOCK_OUT) w]
@@ -95,6 +92,17 @@ if {[catch {
             if {($name eq "clk" || [string match {[AB]_CLK} $name]) && [llength [get_property $pin clocks]] > 0} {
                 set kind [expr {$master eq "ofdr_chan" ? "partition" : "sram"}]
                 puts $out "$kind [get_name [lindex [get_property $pin clocks] 0]] [get_full_name $pin] [get_property $pin arrival_max_rise]"
+            }
+        }
+    }
+
+    # CLOCK ROOTS
+    # Arrival at the loads of each clock port: at a partition this is the delay of the
+    # port's driving cell, which the top's own buffer at the pin replaces.
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==input"] {
+                puts $out "root [get_name $clock] [get_full_name $pin] [get_property $pin arrival_max_rise]"
             }
         }
     }
