@@ -13,7 +13,9 @@ source [file join [file dirname [info script]] ofdr_top_ports.sdc]
 # RESETS
 # Both resets are asserted asynchronously and released through reset synchronizers, so the path
 # from each pin to its synchronizers is only bounded, and hold is left to the synchronizers.
+# Clear pins of the core, acknowledge and request reset synchronizers
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Removal at the same synchronizer clear pins
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # SCAN PORTS

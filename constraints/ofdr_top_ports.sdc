@@ -44,7 +44,11 @@ set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[
 # The request flag and the acknowledge pass through two-flop synchronizers, and the request
 # fields and read data are held until the far side has synchronized the flag. Each crossing is
 # bounded to one core clock period, less than the two synchronizer stages it must beat.
+# Request flag into u_req_sync and the held fields into core_write, core_addr and core_wdata
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Acknowledge flag into u_ack_sync and the held read data into reg_rdata
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold at the request endpoints, whose data stays stable until the flag is synchronized
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Hold at the acknowledge endpoints, for the same reason
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -14,7 +14,9 @@ source [file join [file dirname [info script]] ofdr_top_ports.sdc]
 # RESETS
 # With the synchronizers bypassed both resets reach every flop they clear straight from the pins,
 # so their spread is bounded to a quarter of the shift period and hold is left to the tester.
+# Clear pins of every top flop on both clocks and the reset inputs of the four partitions
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Removal at the same clear pins and partition reset inputs
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # SCAN PORTS
