@@ -73,6 +73,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 
 include flow/phys.mk
 include flow/checks.mk
+include flow/views.mk
 
 # CHECKS
 
@@ -122,14 +123,22 @@ ci-floorplan-check: global-place-chan
 
 # SIGN-OFF
 # Every level from RTL to GDS, the partition first, then the full sign-off run of each
-# level and the own checks. A failing run does not stop the next, so that every report
-# is written; the target fails if any failed.
+# level and the own checks. The partition's sign-off runs beside the top's layout, on
+# fewer cores. A failing run does not stop the next, so that every report is written;
+# the target fails if any failed. Both sign-off runs record their figures, one after
+# the other, since they write one file.
+
+SIGNOFF_SIDE_JOBS ?= 4
 
 signoff:
-	@fail=0; \
-	$(MAKE) --no-print-directory final-chan abstract-chan final-top || exit 1; \
-	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --out $(BUILD)/signoff/ofdr_chan || fail=1; \
-	$(SIGNOFF_RUN) signoff/ofdr_top.toml --out $(BUILD)/signoff/ofdr_top || fail=1; \
+	@fail=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory -j 2 abstract-chan synth-top || exit 1; \
+	$(SIGNOFF) run -j $(SIGNOFF_SIDE_JOBS) signoff/ofdr_chan.toml --record --out $(BUILD)/signoff/ofdr_chan \
+		> $(BUILD)/signoff/ofdr_chan.log 2>&1 & chan=$$!; \
+	$(MAKE) --no-print-directory final-top || { wait $$chan; exit 1; }; \
+	wait $$chan || fail=1; \
+	tail -3 $(BUILD)/signoff/ofdr_chan.log; \
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml --record --out $(BUILD)/signoff/ofdr_top || fail=1; \
 	$(MAKE) --no-print-directory check-own || fail=1; \
 	test $$fail -eq 0
 

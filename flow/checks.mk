@@ -54,8 +54,11 @@ check-utilization:
 check-hold-buffers:
 	scripts/hold_buffers $(FINAL_CHAN_ODB) $(FINAL_TOP_ODB)
 
+# Both reports are committed from the release run, named by its commit.
+REPORT_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
 check-clocks:
-	scripts/clock_report $(FINAL_TOP_ODB) $(FINAL_CHAN_ODB) \
+	scripts/clock_report --report runs/clock_report.txt --run '$(REPORT_RUN)' $(FINAL_TOP_ODB) $(FINAL_CHAN_ODB) \
 		$(subst {corner},slow_1p08V_125C,$(FINAL_TOP_SPEF)) $(subst {corner},slow_1p08V_125C,$(FINAL_CHAN_SPEF))
 
 check-flat-timing:
