@@ -124,7 +124,7 @@ ci-floorplan-check: global-place-chan
 # SIGN-OFF
 # Every level from RTL to GDS, the partition first, then the full sign-off run of each
 # level and the own checks. The partition's sign-off runs beside the top's layout, on
-# fewer cores. A failing run does not stop the next, so that every report is written;
+# fewer cores, and the idle-power simulations beside the top's sign-off. A failing run does not stop the next, so that every report is written;
 # the target fails if any failed. Both sign-off runs record their figures, one after
 # the other, since they write one file.
 
@@ -136,9 +136,12 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_SIDE_JOBS) signoff/ofdr_chan.toml --record --out $(BUILD)/signoff/ofdr_chan \
 		> $(BUILD)/signoff/ofdr_chan.log 2>&1 & chan=$$!; \
 	$(MAKE) --no-print-directory final-top || { wait $$chan; exit 1; }; \
+	mkdir -p build/checks; \
+	scripts/idle_power --simulate-only $(TOP_DIR)/final.v $(CHAN_DIR)/final.v > build/checks/power_simulation.log 2>&1 & sim=$$!; \
 	wait $$chan || fail=1; \
 	tail -3 $(BUILD)/signoff/ofdr_chan.log; \
 	$(SIGNOFF_RUN) signoff/ofdr_top.toml --record --out $(BUILD)/signoff/ofdr_top || fail=1; \
+	wait $$sim || { fail=1; tail -5 build/checks/power_simulation.log; }; \
 	$(MAKE) --no-print-directory check-own || fail=1; \
 	test $$fail -eq 0
 

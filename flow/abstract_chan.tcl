@@ -32,6 +32,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir
 # Each routing layer is obstructed whole, so that the top routes over the partition
 # only on TopMetal1 and above.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.bare.lef
-    annotate_lef_antenna $build_dir/$design.bare.lef $build_dir/$design.lef [list $::cell_lef]
+    # KLayout reads every LEF beside the DEF when it streams the GDS, so the bare
+    # abstract is not left there as a second ofdr_chan.
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.bare.tmp
+    annotate_lef_antenna $build_dir/$design.bare.tmp $build_dir/$design.lef [list $::cell_lef]
+    file delete $build_dir/$design.bare.tmp
 }

@@ -308,11 +308,9 @@ proc pad_trunk {target_ns max_ns} {
         (target $target_ns ns, latest at most $max_ns ns)"
 }
 
-# The partition's routed database (chan-r3) was repaired without the chain removal and
-# the design repair below, and passes sign-off as it is; both run at the top, whose
-# global route left the chains and undercounted its long wires.
-set eco_repair_design [expr {$design eq "ofdr_top"}]
-set chained [expr {$eco_repair_design ? [rebuffer_chains 4] : {}}]
+# Both levels get the same repair. The partition's had kept buffering in setup repair,
+# until a trial with the platform's Liberty stopped on it with RSZ-0074.
+set chained [rebuffer_chains 4]
 puts "ECO: [llength $chained] buffers in rebuffer chains removed"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
@@ -328,16 +326,13 @@ set eco_setup_margin [expr {$design eq "ofdr_top" ? 0.05 : 0.15}]
 set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-if {$eco_repair_design} {
+if {$design eq "ofdr_top"} {
     pad_trunk 4.8 5.02
-    fix_loads 0.8 1.2
-    fix_clock_leaves 300.0
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -skip_buffering
-} else {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal
 }
+fix_loads 0.8 1.2
+fix_clock_leaves 300.0
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
