@@ -132,7 +132,7 @@ SIGNOFF_SIDE_JOBS ?= 4
 
 signoff:
 	@fail=0; mkdir -p $(BUILD)/signoff; \
-	$(MAKE) --no-print-directory -j 2 abstract-chan synth-top || exit 1; \
+	$(MAKE) --no-print-directory -j 2 final-chan abstract-chan synth-top || exit 1; \
 	$(SIGNOFF) run -j $(SIGNOFF_SIDE_JOBS) signoff/ofdr_chan.toml --record --out $(BUILD)/signoff/ofdr_chan \
 		> $(BUILD)/signoff/ofdr_chan.log 2>&1 & chan=$$!; \
 	$(MAKE) --no-print-directory final-top || { wait $$chan; exit 1; }; \

@@ -4,8 +4,14 @@ source flow/checks.tcl
 source flow/clock.tcl
 source flow/antenna.tcl
 
+# The first round starts from the routed database; a second, hold only, from the first
+# round's result, extracted again.
+set eco_in [env_or ECO_IN 7_route]
+set eco_out [env_or ECO_OUT 8_eco]
+set hold_only [expr {[env_or ECO_HOLD_ONLY 0] == 1}]
+
 read_design_views {slow fast}
-read_db $build_dir/7_route.odb
+read_db $build_dir/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -13,9 +19,17 @@ set_kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_adjustments $max_routing_layer
 set_dont_use $dont_use_cells
-read_spef -corner slow $build_dir/8_eco_slow.spef
-read_spef -corner fast $build_dir/8_eco_fast.spef
-write_stage_report $build_dir/8_eco_before.rpt
+read_spef -corner slow $build_dir/${eco_out}_slow.spef
+read_spef -corner fast $build_dir/${eco_out}_fast.spef
+write_stage_report $build_dir/${eco_out}_before.rpt
+
+# The second round has nothing to do where the first round's hold repair held once its
+# nets were routed and extracted.
+if {$hold_only && [sta::worst_slack -min] >= 0.0} {
+    puts "ECO: hold only: worst hold slack [format %.3f [sta::worst_slack -min]] ns, database unchanged"
+    write_stage $build_dir/$eco_out.odb
+    exit
+}
 
 # REPAIR ON EXTRACTED PARASITICS
 
@@ -310,7 +324,7 @@ proc pad_trunk {target_ns max_ns} {
 
 # Both levels get the same repair. The partition's had kept buffering in setup repair,
 # until a trial with the platform's Liberty stopped on it with RSZ-0074.
-set chained [rebuffer_chains 4]
+set chained [expr {$hold_only ? {} : [rebuffer_chains 4]}]
 puts "ECO: [llength $chained] buffers in rebuffer chains removed"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
@@ -326,13 +340,15 @@ set eco_setup_margin [expr {$design eq "ofdr_top" ? 0.05 : 0.15}]
 set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-if {$design eq "ofdr_top"} {
-    pad_trunk 4.8 5.02
+if {!$hold_only} {
+    if {$design eq "ofdr_top"} {
+        pad_trunk 4.8 5.02
+    }
+    fix_loads 0.8 1.2
+    fix_clock_leaves 300.0
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_buffering
 }
-fix_loads 0.8 1.2
-fix_clock_leaves 300.0
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
@@ -346,7 +362,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-legalize $build_dir/8_eco_failed.odb
+legalize $build_dir/${eco_out}_failed.odb
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -377,19 +393,19 @@ foreach net [dict values $touched] {
     }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco_out}_congestion.rpt
 
 # DETAILED ROUTE
 
 set_thread_count [env_or NUM_THREADS 4]
-detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas_on_held_nets -ratio_margin 30
-    detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
 }
-check_antennas -report_file $build_dir/8_eco_antenna.rpt
+check_antennas -report_file $build_dir/${eco_out}_antenna.rpt
 
 # FILL
 
@@ -398,4 +414,4 @@ check_placement -verbose
 global_connect
 check_supplies
 
-write_stage $build_dir/8_eco.odb
+write_stage $build_dir/$eco_out.odb

@@ -4,7 +4,7 @@ source flow/settings_[env_or LEVEL chan].tcl
 # Extraction drops the router's patches from the database, so it runs in a session of
 # its own that writes only the parasitics.
 read_design_views slow
-read_db $build_dir/7_route.odb
+read_db $build_dir/[env_or ECO_IN 7_route].odb
 
 # SLOW AND FAST PARASITICS
 
@@ -12,6 +12,6 @@ read_db $build_dir/7_route.odb
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build_dir/8_eco_slow.spef
+write_spef $build_dir/[env_or ECO_OUT 8_eco]_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $build_dir/8_eco_fast.spef
+write_spef $build_dir/[env_or ECO_OUT 8_eco]_fast.spef

@@ -3,7 +3,7 @@ source flow/settings_[env_or LEVEL chan].tcl
 source flow/clock.tcl
 
 read_design_views slow
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_hold.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

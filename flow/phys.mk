@@ -131,7 +131,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(S
 define route_stages
 cts-$(1): $(2)/5_cts.odb
 route-$(1): $(2)/7_route.odb
-eco-$(1): $(2)/8_eco.odb
+eco-$(1): $(2)/9_hold.odb
 final-$(1): $(2)/final.gds $(2)/7_route.png
 
 $(2)/5_cts.hash: $(2)/4_place.odb FORCE
@@ -173,7 +173,21 @@ $(2)/8_eco.odb: $(2)/8_eco.hash
 	@grep -E '^ECO:' $(2)/8_eco.log
 	@grep -E 'Number of violations' $(2)/8_eco.log | tail -1
 
-$(2)/final.hash: $(2)/8_eco.odb FORCE
+# Hold repair in the first round is timed before its new nets are routed; in a trial
+# the partition's SRAM address hold read +0.051 ns there and -0.098 ns at sign-off. A
+# second round repairs hold alone on a new extraction, and copies the database where
+# nothing misses.
+$(2)/9_hold.hash: $(2)/8_eco.odb FORCE
+	$$(call stamp,$$@,$$< $(5) flow/eco_extract.tcl flow/eco.tcl flow/antenna.tcl $(ROUTE_SCRIPTS) $(4),$$(OPENROAD_VERSION))
+
+$(2)/9_hold.odb: $(2)/9_hold.hash
+	$$(call run_stage,flow/eco_extract.tcl,$(2)/9_hold_extract,LEVEL=$(1) ECO_IN=8_eco ECO_OUT=9_hold $(3))
+	$$(call run_stage,flow/eco.tcl,$(2)/9_hold,LEVEL=$(1) ECO_IN=8_eco ECO_OUT=9_hold ECO_HOLD_ONLY=1 $(3))
+	@cat $(2)/9_hold_before.rpt
+	@grep -E '^ECO:' $(2)/9_hold.log
+	@grep -E 'Number of violations' $(2)/9_hold.log | tail -1 || true
+
+$(2)/final.hash: $(2)/9_hold.odb FORCE
 	$$(call stamp,$$@,$$< flow/final.tcl $(4),$$(OPENROAD_VERSION))
 
 $(2)/final.odb: $(2)/final.hash
