@@ -5,7 +5,9 @@ All runs are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.22 ns 
 uncertainty. Placement figures use ideal clocks and placement parasitics; routed runs
 give the figures of the full ``signoff run`` (extracted parasitics, propagated clocks,
 hold at the fast corner). Runs up to top-p4 used 4 threads, later ones 8, and top-r3 on 12; the routed partition (chan-r3) used 6 in detailed routing. Hold is not
-judged before the clock tree. Area is standard-cell area without macros or fill.
+judged before the clock tree. Area is standard-cell area without macros or fill. Runs named d
+are trials in a build folder of their own, whose hold column is the flow's final report
+at the slow corner; runs named a and r come from a clean checkout with 11 threads.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +233,61 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
      - 0.046
      - 0
      - 0
+   * - chan-d1
+     - ofdr_chan
+     - platform Liberty in synthesis, a diode at each input's gates, abstract with pin antenna data (6 threads)
+     - final report (setup 5 ps short after the ECO)
+     - 57,942
+     - 423,437
+     - -0.005
+     - -0.005
+     - 0.051 (flow, slow)
+     - 0
+     - 0 (router)
+   * - chan-d2
+     - ofdr_chan
+     - ECO to a 0.15 ns margin (stopped with RSZ-0074), then the top's ECO at both levels
+     - final report
+     - 57,938
+     - 424,125
+     - 0.177
+     - 0.0
+     - 0.051 (flow, slow)
+     - 0
+     - 0 (router)
+   * - top-d1
+     - ofdr_top
+     - on chan-d1's abstract; trunk padded on routed parasitics in the ECO (8 threads)
+     - final report (partition GDS stopped: duplicate MACRO)
+     - 103,192
+     - 917,186
+     - 0.204
+     - 0.0
+     - 0.170 (flow, slow)
+     - 0
+     - 0 (router)
+   * - chan-a1
+     - ofdr_chan
+     - first release attempt, clean checkout of caa573d (11 threads)
+     - full sign-off run: FAIL, hold at the capture SRAM's address; no GDS yet for drc and lvs
+     - 57,938
+     - 424,125
+     - 0.177
+     - 0.0
+     - -0.098
+     - 0
+     - not run
+   * - chan-d3
+     - ofdr_chan
+     - second ECO round (hold only, new extraction) on chan-a1's database
+     - sign-off timing only: pass
+     - 57,939
+     - 424,158
+     - 0.177
+     - 0.0
+     - 0.051
+     - 0
+     - 0 (router)
 
 Records of the runs that decided something follow in the files beside this one.
 
