@@ -125,6 +125,66 @@ that test or run has been done.
      - a running sweep finishes; window access refused and flagged until capture ends; ``STATUS``\[3]
      - bench ``test=regs``
      - passes on RTL (bench and top unit bench)
+   * - C1
+     - the second stage of the acknowledge synchronizer loses its reset; a stale acknowledge held over a core reset with stopped clocks would cut the next write (mutant 30 survived)
+     - test gap
+     - none in the RTL; bench ``test=core_reset`` applies the core reset with both clocks stopped, from an idle port and from an acknowledge still in the synchronizer, and checks ``reg_ack`` and ``res_valid`` while it is held
+     - bench ``test=core_reset``; sign-off's mutants check
+     - bench passes on RTL and netlists; sign-off mutants 26 of 30 (release run r1)
+   * - C2
+     - a reset of either domain, or both, in any cycle of a register access could lose, repeat or corrupt it; the bench tried two offsets a seed
+     - test gap
+     - none in the RTL; bench ``test=both_resets`` steps ``reg_rst_n`` alone, ``rst_n`` alone and both through every clock period of one write and one read (336 steps a seed), with a request in the first ``reg_clk`` cycle after release
+     - bench ``test=both_resets``
+     - bench passes on RTL and netlists (release run r1)
+   * - C3
+     - the partition's abstract had no antenna data, so the top's check missed partition gates on nets across the edge; a stricter copy of the kit's deck flagged two on top-r6 (ratios 227 and 200.5)
+     - medium
+     - a diode beside every gate that a partition input reaches; ANTENNAGATEAREA and ANTENNADIFFAREA on every pin of the abstract
+     - sign-off's antenna check at both levels; stricter deck on the release GDS
+     - sign-off antenna passes at both levels (release run r1); the stricter deck was not run on its GDS
+   * - C4
+     - synthesis mapped with the kit's Liberty 0.1.4 while repair and sign-off read the platform's 0.1.3
+     - low
+     - one copy, the platform's, for synthesis, the physical flow and the own scripts
+     - partition placement in trial chan-d1
+     - placed WNS -0.009 ns (27,562 cells) against chan-r3's -0.219 ns (27,579 cells)
+   * - C5
+     - the trunk was padded on placement parasitics and the partition's latency held its port's driving cell, so the routed mean insertion was 4.60 ns against the plan's 4.8 ns
+     - medium
+     - partition latency counted from its clock root; the ECO pads the trunk on routed parasitics while the latest sink stays within 5.02 ns
+     - own clock report on the release run
+     - clock report on release run r1: mean 4.695 ns, latest 5.008 ns, skew 0.484 ns
+   * - C6
+     - the flow's fast parasitics were 0.786 of nominal, not 0.88, since ``adjust_rc`` scales the extracted values
+     - low
+     - fast factor 0.88 in the final outputs and the ECO's extraction
+     - partition's fast view; sign-off hold at the top
+     - sign-off hold passes at both levels (release run r1)
+   * - C7
+     - the idle-power step stopped in OpenSTA's VCD reader on the SRAM models' real variables
+     - medium
+     - the cut drops real and parameter variables and refuses any line that the reader could misread; the step fails on reader warnings or a low annotation count
+     - own idle-power check
+     - idle power 7.2% on release run r1
+   * - C8
+     - the own clock report counted the SRAM clock pins twice and the partition's sinks through its port's driving cell (0.19 ns)
+     - low
+     - sinks counted once, from the partition's clock root; both corners reported
+     - own clock report
+     - clock report passes on release run r1
+   * - C9
+     - the partition's ECO ended at -0.005 ns after rerouting its resized cells, and with a larger margin its buffering stopped on RSZ-0074
+     - medium
+     - both levels take the same ECO without buffering; the partition repairs to 0.15 ns
+     - trial chan-d2; release run
+     - partition SIGNOFF PASS (release run r1, chan-r4)
+   * - C10
+     - an SRAM mask input of the result buffer slewed 0.653 ns against its own 0.5952 ns limit, which no ECO rule looked at
+     - medium
+     - both ECO rounds buffer every SRAM input beyond 90% of that limit beside its pin
+     - sign-off electrical at the top
+     - open: top-r7 fails on it; the relief has run only as a trial on top-r7's database
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
@@ -136,3 +196,22 @@ this is a known weakness of the present plan.
 "Passes on RTL" means the named bench run passes under the sign-off command's bench
 check. The partition's final netlist passes the bench in sign-off's gate simulation
 (chan-r3); no gate-level run of the top has been made.
+
+Of the top's mutants, four survive the release run's draw (16, 17, 19 and 23) and were
+worked through from the RTL. Mutant 16 removes the reset of ``u_chan2.arm_q``, which
+still takes 0 on the first partition clock edge, since every clock gate is open in reset
+and the partition leaves reset four or more ``clk`` edges after ``rst_n``. Mutant 17
+holds a feed gate's test input at 1, so partition 0's clock runs between sweeps; only
+idle power shows it, and the bench may not look inside the design. Mutant 19 inverts a
+hold bit of the eigen ``segment_delay`` stage, which flips seven times between loads and
+is restored. Mutant 23 inverts ``isqrt`` ``lower_cycles[2]``, whose counter then never
+reaches zero between starts either. No legal input makes 16, 19 or 23 visible at the
+ports; for 17 none was found, and none was proved absent.
+
+Weaknesses found in this work and left open:
+
+- ``reg_ack`` can stay high for one ``reg_clk`` edge after ``reg_rst_n`` falls, against
+  the interface notes, and the bench's monitor allows that edge.
+- Synthesis merges the four equal partition reset synchronizers into one
+  (``g_chan_reset[0].u_reset``) where the plan gives each partition its own.
+- Removal of the resets in shift mode is left to the tester and not simulated.

@@ -463,6 +463,80 @@ The outline follows from the frozen netlists.
   to rows at 661.50 um, so the height is two partition heights plus the arm and its
   margins, 2,566.62 um, and the die is 5,754,567 um2.
 
+Size as built
+-------------
+
+The specification estimates about 80,000 placed cells, 16,000 in each partition copy and
+16,000 of the top's own. The routed design places about 168,000, a little over twice
+as many. The counts below are standard cells without filler cells and macros. They
+include the clock trees, buffers, hold cells and antenna diodes that the flow adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+     - run
+   * - ``ofdr_chan``, each copy
+     - 16,000
+     - 24,252
+     - 28,585
+     - chan-r3
+   * - ``ofdr_top``, own cells
+     - 16,000
+     - 44,607
+     - 53,489
+     - top-r6
+   * - whole design
+     - 80,000
+     - 141,615
+     - 167,829
+     - top-r6 with chan-r3
+
+The run table lists 103,427 cells for top-r6 because it counts every instance of the
+final database. Besides the 53,489 standard cells that sign-off reports as placed, that
+count holds 49,932 filler cells and the six macros (four partitions and two SRAMs).
+
+Most of the excess is the top's own logic, at 2.8 times its estimate, and most of that
+is the eigen unit and the Jones stage. In top-r6's final netlist they hold 2,497 and
+1,648 of the top's 6,400 scan flops (65%). Synthesized alone with the top's synthesis
+script on the frozen RTL, the eigen unit maps to 19,664 cells and the Jones stage to
+17,962. Alone, each keeps some logic that the whole top removes (2,539 and 1,818 flops),
+so their share of the top's 44,607 cells is somewhat smaller than these counts. Both
+units work on wide complex products. The Jones stage rotates the state-1 bins and forms
+the trace and determinant products of every bin with two-stage multipliers, and the
+eigen unit adds the square root, the logarithm and the CORDIC of the eigenvalue step.
+
+The partition is 1.5 times its estimate after synthesis. Its 24,252 cells follow from
+TAPS 4, the pipelined butterfly and window multiply (run chan-p4) and full scan (see
+Size and TAPS). Placement and routing then add 4,333 cells (18%) in the partition and
+8,882 (20%) at the top.
+
+The outline was fixed at RTL freeze from the netlists, not from the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+     - utilization
+   * - ``ofdr_chan``
+     - 1,099.20 x 948.78
+     - 1,042,899
+     - 54.0% at the start; 62.6% routed (424,537 um2 of cells, chan-r3)
+   * - ``ofdr_top``
+     - 2,242.08 x 2,566.62
+     - 5,754,567
+     - 59.9% of the arm at the start (top-r6); 915,717 um2 of cells routed (top-r6)
+
+Against the first estimate of about 1,000 x 860 um, the partition is 21% larger in
+area. At the top, the arm is 661.50 um instead of the plan's 320 um. With a 320 um arm
+the die would have been 2,242.08 x 2,225.12 um, so the top's own logic makes the die
+15% larger.
+
 Verification
 ------------
 

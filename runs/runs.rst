@@ -288,6 +288,28 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - 0.051
      - 0
      - 0 (router)
+   * - chan-r4
+     - ofdr_chan
+     - release run r1, clean checkout of 6666281: second hold round, partition GDS before its sign-off
+     - full sign-off run: SIGNOFF PASS, 29 passed
+     - 57,939
+     - 424,160
+     - 0.177
+     - 0.0
+     - 0.051
+     - 0
+     - 0
+   * - top-r7
+     - ofdr_top
+     - release run r1: platform Liberty, pin antenna data, trunk padded on routed parasitics, two ECO rounds
+     - full sign-off run: SIGNOFF FAIL, 29 passed; electrical: one SRAM mask pin slew 0.653 ns (limit 0.595)
+     - 103,195
+     - 916,640
+     - 0.213
+     - 0.0
+     - 0.037
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 
