@@ -23,18 +23,9 @@ read_spef -corner slow $build_dir/${eco_out}_slow.spef
 read_spef -corner fast $build_dir/${eco_out}_fast.spef
 write_stage_report $build_dir/${eco_out}_before.rpt
 
-# The second round has nothing to do where the first round's hold repair held once its
-# nets were routed and extracted.
-if {$hold_only && [sta::worst_slack -min] >= 0.0} {
-    puts "ECO: hold only: worst hold slack [format %.3f [sta::worst_slack -min]] ns, database unchanged"
-    write_stage $build_dir/$eco_out.odb
-    exit
-}
-
 # REPAIR ON EXTRACTED PARASITICS
 
 set block [ord::get_db_block]
-remove_fillers
 # A cell's master, place and the net on each of its pins; any change reroutes its nets.
 proc cell_state {inst} {
     set pins {}
@@ -45,10 +36,6 @@ proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
 }
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
 
 # Setup repair at global route can string buffers one behind another on a net that
 # its estimates found long (top-r3: 48 in one chain, 5.9 ns on a Jones-stage path).
@@ -180,6 +167,37 @@ proc fix_loads {share slew_ns} {
             -buffer_name eco_cap_[incr inserted] -net_name eco_cap_net_$inserted
     }
     puts "ECO: loads: $resized buffers resized, $inserted buffers inserted"
+}
+
+# SRAM input pins whose slew on the slow corner's extracted parasitics exceeds the
+# fraction 'share' of their 0.5952 ns limit each get a buffer of their own beside the
+# pin (the release attempt of 6666281 left one result-buffer mask pin at 0.653 ns).
+proc macro_slew_violators {share} {
+    set_max_transition [expr {$share * 0.5952}] [current_design]
+    with_output_to_variable report {report_check_types -max_slew -violators -corner slow}
+    set_max_transition 100 [current_design]
+    set pins {}
+    foreach name [lsearch -all -inline -glob [violating_pins $report] *u_macro/*] {
+        set pin [find_pin $name]
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc fix_macro_pin_slew {share} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach pin [macro_slew_violators $share] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew_[incr count] -net_name eco_slew_net_$count
+    }
+    puts "ECO: SRAM pins slower than [format %.3f [expr {$share * 0.5952}]] ns: $count buffered"
+    return $count
 }
 
 # Clock sinks farther than max_um from their leaf driver get a buffer of their own at
@@ -322,6 +340,20 @@ proc pad_trunk {target_ns max_ns} {
         (target $target_ns ns, latest at most $max_ns ns)"
 }
 
+# The second round has nothing to do where the first round's hold repair held once its
+# nets were routed and extracted.
+if {$hold_only && [sta::worst_slack -min] >= 0.0 && [llength [macro_slew_violators 1.0]] == 0} {
+    puts "ECO: hold only: worst hold slack [format %.3f [sta::worst_slack -min]] ns, database unchanged"
+    write_stage $build_dir/$eco_out.odb
+    exit
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+
 # Both levels get the same repair. The partition's had kept buffering in setup repair,
 # until a trial with the platform's Liberty stopped on it with RSZ-0074.
 set chained [expr {$hold_only ? {} : [rebuffer_chains 4]}]
@@ -346,8 +378,12 @@ if {!$hold_only} {
     }
     fix_loads 0.8 1.2
     fix_clock_leaves 300.0
+    fix_macro_pin_slew 0.9
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering
+}
+if {$hold_only} {
+    fix_macro_pin_slew 0.9
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
