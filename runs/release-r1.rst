@@ -90,6 +90,8 @@ insertion is 4.695 ns, within 0.1 ns of the plan's 4.8 ns, with the latest sink 
 ns; the trunk padding stops at a latest sink of 5.02 ns, so the mean can't come closer
 to 4.8 ns with the present spread (0.484 ns).
 
-Not done in this session: ``make views`` and ``signoff run --release`` on this run's
-databases, the stricter antenna deck on its GDS, and a release run with the SRAM pin
-relief.
+``make views-chan`` then ran in the same checkout and build folder and wrote every view
+of the partition from chan-r4, its consistency check passing (only ``test_mode``, which
+the partition does not read, has no gate area). The top's views refuse to start, since
+the top's sign-off verdict is FAIL. Not done: the top's views, ``signoff run --release``,
+the stricter antenna deck on this GDS, and a release run with the SRAM pin relief.

@@ -59,8 +59,9 @@ Open:
 - The top's SRAM pin slew above (pending). The flow now relieves SRAM inputs beyond 90%
   of their limit in both ECO rounds; a trial on top-r7's database buffered three pins,
   but no release run has been made with it.
-- `make views`, `signoff run --release` and the `v1.0` tag were not made on the release
-  run's databases; the views were only tried on chan-r3 and top-r6. The figures in
+- `make views-chan` built and checked the partition's views from chan-r4; the top's
+  views wait for a passing top sign-off, and `signoff run --release` and the `v1.0` tag
+  were not made. The figures in
   `doc/integration.rst` are top-r6's and are labelled so.
 - The stricter antenna deck was not run on the release GDS.
 - The residual retardance bias of S1 with a tapered window, and the weaknesses listed at
