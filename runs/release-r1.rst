@@ -86,9 +86,10 @@ All eight passed (``8 passed, 0 failed``):
 
 The clock report and the idle-power report are committed as ``runs/clock_report.txt``
 and ``runs/idle_power.txt``, as the release run's scripts wrote them. The mean clock
-insertion is 4.695 ns, within 0.1 ns of the plan's 4.8 ns, with the latest sink at 5.008
-ns; the trunk padding stops at a latest sink of 5.02 ns, so the mean can't come closer
-to 4.8 ns with the present spread (0.484 ns).
+insertion is 4.695 ns, 0.105 ns below the plan's 4.8 ns and so 5 ps outside the 0.1 ns
+band that the plan allows, with the latest sink at 5.008 ns; the trunk padding stops at a
+latest sink of 5.02 ns, so the mean can't come closer to 4.8 ns with the present spread
+from mean to latest (0.313 ns).
 
 ``make views-chan`` then ran in the same checkout and build folder and wrote every view
 of the partition from chan-r4, its consistency check passing (only ``test_mode``, which

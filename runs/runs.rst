@@ -310,6 +310,17 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - 0.037
      - 0
      - 0
+   * - top-d2
+     - ofdr_top
+     - second ECO round with the SRAM pin relief (``fix_macro_pin_slew``, commit a4783e7) on top-r7's first-round database
+     - ECO and detailed route; own probe on a new extraction: no SRAM input above 0.536 ns, the mask pin at 0.08 ns (was 0.653)
+     - +3
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
 
 Records of the runs that decided something follow in the files beside this one.
 
