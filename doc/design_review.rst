@@ -184,7 +184,7 @@ that test or run has been done.
      - medium
      - both ECO rounds buffer every SRAM input beyond 90% of that limit beside its pin
      - sign-off electrical at the top
-     - open: top-r7 fails on it; the relief has run only as a trial on top-r7's database
+     - closed: sign-off's electrical check passes at the top in release attempt a2 (top-a2); four SRAM inputs buffered, the worst SRAM input then 0.512 ns (``u_window_ctrl.u_table.u_macro/A_ADDR[3]``, top-a2)
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
@@ -208,6 +208,16 @@ is restored. Mutant 23 inverts ``isqrt`` ``lower_cycles[2]``, whose counter then
 reaches zero between starts either. No legal input makes 16, 19 or 23 visible at the
 ports; for 17 none was found, and none was proved absent.
 
+The control draw of the same runs leaves one survivor, mutant 105, which holds
+``valid_1`` at 1 in the capture write of partition 1's packer (``cap_wr <= valid_1 &
+~flush``). The capture address, lane and point registers change only with a valid
+point, so each extra write puts the last point back into the word and lane that it was
+written to, with the same value; the FFT's read has the port whenever it reads, and a
+record is read only once it is complete, after every word has been written anew.
+Reading the RTL finds no input that makes it visible at the ports, and the bench, which
+sees only the ports, cannot catch it; only the capture buffer's power changes. This is
+reasoning from the RTL, not a proof of equivalence.
+
 Weaknesses found in this work and left open:
 
 - ``reg_ack`` can stay high for one ``reg_clk`` edge after ``reg_rst_n`` falls, against
@@ -215,3 +225,10 @@ Weaknesses found in this work and left open:
 - Synthesis merges the four equal partition reset synchronizers into one
   (``g_chan_reset[0].u_reset``) where the plan gives each partition its own.
 - Removal of the resets in shift mode is left to the tester and not simulated.
+- The kit's antenna deck made stricter as sign-off's closing notes give it (a driver
+  joined only through a higher metal no longer counts as a diode) flags one net of the
+  partition on release run r1's GDS of each level: a gate pair inside bank 0's SRAM
+  near its port-A address pins (partition coordinates 354.9, 683 to 685 um), at a
+  cumulative ratio of 260 against 200, of which 184 comes from Metal4. It stands in all
+  four copies. Sign-off's antenna check and the kit's deck as installed pass it; its
+  cause in the flow's repair was not worked out.

@@ -321,6 +321,28 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - not run
      - 0
      - 0 (router)
+   * - chan-a2
+     - ofdr_chan
+     - release attempt a2, clean checkout of 4da4e17 (SRAM pin relief in both ECO rounds; no partition pin needed it)
+     - full sign-off run: SIGNOFF PASS, 29 passed
+     - 57,939
+     - 424,158
+     - 0.177
+     - 0.0
+     - 0.051
+     - 0
+     - 0
+   * - top-a2
+     - ofdr_top
+     - release attempt a2: four SRAM inputs buffered in the two ECO rounds
+     - full sign-off run: SIGNOFF FAIL, 29 passed; electrical fails only on the stale pending row (every slew item passes, worst SRAM input 0.512 ns)
+     - 103,195
+     - 916,706
+     - 0.205
+     - 0.0
+     - 0.037
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 
