@@ -313,6 +313,28 @@ The clock-tree stage builds this plan as follows.
   shift paths get hold repair too, with a setup margin of 0.15 ns because sign-off's
   slow extraction carries 12% more capacitance than the flow's estimate.
 
+The mean stays short of 4.8 ns. Release run r2's clock report (top-r8 with chan-r5,
+slow corner, sign-off's parasitics) gives a mean of 4.696 ns over every flop and SRAM
+clock pin, 0.104 ns below the aim and so just outside the 0.1 ns band, with the latest
+sink at 5.009 ns and 0.483 ns of skew across both levels. The bulk of the tree is
+balanced: the middle 80% of the top's sinks lie between 4.649 and 4.755 ns and of the
+partitions' between 4.681 and 4.721 ns. The latest sink is set by tails of about 1% of
+the sinks (185 above 4.9 ns):
+
+- two register-port flops of the top (``core_wdata[15]``, ``core_rdata_hold[29]``),
+  about 500 um apart, that the ECO's leaf rule gave a buffer of their own between them,
+  5.009 and 5.004 ns;
+- in each partition, the capture-side flops and the capture SRAM's clock pin in the
+  corner farthest from the partition's clock pin, up to 4.991 ns, about 0.29 ns after
+  the partition's median.
+
+The ECO pads the trunk only while the latest sink stays within 5.02 ns, which keeps
+0.08 ns of the 5.1 ns limit for the difference between the flow's extraction and
+sign-off's, so the mean stops about 0.31 ns below the latest sink. To bring the mean to
+4.8 ns these tails must be balanced first: the leaf rule's pair split onto the nearest
+leaves of the tree, and the partition's far leaves driven earlier. Neither is done; the
+specification's limits (every sink within 5.1 ns, skew within 0.7 ns) are met.
+
 ``rst_n`` is asserted asynchronously and released through a synchronizer on ``clk``.
 Each partition's reset passes a second two-flop stage of its own, so that its long wire
 starts from a flop rather than from the far end of the core reset tree. ``reg_rst_n`` clears only the request flag of

@@ -19,16 +19,16 @@ ofdr_top,bench_cycles,88747
 ofdr_top,bench_idle_end_ns,497677
 ofdr_top,bench_idle_start_ns,351677
 ofdr_top,bench_sweep_cycles,20480
-ofdr_top,cell_area_um2,916637
+ofdr_top,cell_area_um2,916706
 ofdr_top,core_area_um2,5.72779e+06
 ofdr_top,die_area_um2,5.75457e+06
 ofdr_top,excepted_endpoints,13024
 ofdr_top,exceptions,12
-ofdr_top,hold_slack_ns,0.037498
+ofdr_top,hold_slack_ns,0.036909
 ofdr_top,max_delays_ns,22.3
 ofdr_top,period_ns,7.3
-ofdr_top,power_mw,132.209
-ofdr_top,setup_slack_ns,0.213444
+ofdr_top,power_mw,132.212
+ofdr_top,setup_slack_ns,0.20526
 ofdr_top,synth_cells,44607
 ofdr_top,timed_endpoints,39288
-ofdr_top,wire_length_um,2.48943e+06
+ofdr_top,wire_length_um,2.48949e+06
