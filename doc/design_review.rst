@@ -184,7 +184,7 @@ that test or run has been done.
      - medium
      - both ECO rounds buffer every SRAM input beyond 90% of that limit beside its pin
      - sign-off electrical at the top
-     - closed: sign-off's electrical check passes at the top in release attempt a2 (top-a2); four SRAM inputs buffered, the worst SRAM input then 0.512 ns (``u_window_ctrl.u_table.u_macro/A_ADDR[3]``, top-a2)
+     - closed: sign-off's electrical check passes at the top in release attempt a2 (top-a2) and release run r2 (top-r8, SIGNOFF PASS); four SRAM inputs buffered, the worst SRAM input then 0.512 ns (``u_window_ctrl.u_table.u_macro/A_ADDR[3]``, top-a2)
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a

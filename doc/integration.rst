@@ -7,8 +7,8 @@ block runs on ``clk`` at 137 MHz and on the asynchronous register-port clock
 ``reg_clk``. Its function and port behaviour are in the interface document
 (*Ardmore-OFDR interface*), and its floorplan and clocking in the block plan
 (*Ardmore-OFDR block plan*). These notes give what the chip needs to place, power, clock,
-time and test the block. Figures name the run that made them. Those of top-r6 with
-chan-r3 stand until the release run replaces them.
+time and test the block. Figures name the run that made them: release run r2 (commit
+afd4214, runs top-r8 and chan-r5), from whose databases the views were made.
 
 Pins
 ----
@@ -54,7 +54,7 @@ north to south in the order below. Buses run from bit 0 upward.
 The south pins share the 39.84 um channel between the two southern partitions. They
 alternate between Metal2 and Metal4 at 0.96 um per layer pair, starting next to ``clk``
 and spreading to both sides, so a Metal2 pin and a Metal4 pin can sit at the same x.
-The pin coordinates above are those of top-r6's final database.
+The pin coordinates above are those of top-r8's final database.
 
 The partition's pins all sit on its south edge in its own frame, at a 2.4 um pitch on
 Metal2, going west from 12 um off its south-east corner: ``ctl_abort``, ``ctl_arm``,
@@ -73,43 +73,44 @@ therefore deliver ``clk`` to our pin earlier than to the neighbours' registers b
 mean below. The block's own latency is in its timing models already, and it must not be
 added again as a latency of the ``clk`` pin.
 
-The figures come from the clock report (``scripts/clock_report``) on top-r6 with
-chan-r3, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with
-sign-off's parasitics and without OCV derates. They are placeholders until the release
-run's report replaces them. Like sign-off, the report drives the ``clk`` pin with the
-constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.164 ns slow,
-0.067 ns fast, at the first loads of the pin) and the effect of its slew.
+The figures come from the clock report (``scripts/clock_report``, committed as
+``runs/clock_report.txt``) on release run r2, top-r8 with chan-r5, at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with sign-off's parasitics and
+without OCV derates. Like sign-off, the report drives the ``clk`` pin with the
+constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.183 ns slow,
+0.074 ns fast, at the first loads of the pin) and the effect of its slew.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion (ns), clock report, top-r6 with chan-r3
+   * - ``clk`` insertion (ns), clock report, top-r8 with chan-r5
      - slow
      - fast
    * - mean at the top's registers (the port budgets' reference)
-     - 4.598
-     - 2.000
+     - 4.682
+     - 2.028
    * - mean at every flop and SRAM clock pin, both levels
-     - 4.495
-     - 1.937
+     - 4.696
+     - 2.014
    * - earliest to latest sink, both levels
-     - 4.265 to 4.815
-     - 1.827 to 2.156
+     - 4.526 to 5.009
+     - 1.934 to 2.219
    * - skew across both levels
-     - 0.550
-     - 0.329
+     - 0.483
+     - 0.285
    * - partition clock pins ``u_chan0/clk`` to ``u_chan3/clk``
-     - 3.126 to 3.166
-     - 1.319 to 1.335
+     - 3.416 to 3.430
+     - 1.437 to 1.442
 
 The specification's limits are 5.1 ns to every flop and SRAM clock pin and 0.7 ns of
-skew across both levels, judged at the slow corner, and the plan aims the mean at 4.8 ns.
+skew across both levels, judged at the slow corner, and the plan aims the mean at 4.8 ns;
+the block plan (Clocks and resets) says why the mean stops 0.104 ns short of it.
 The partition clock pin figures are estimates, because the top is timed with the
 partition's Liberty view as the load of each pin. ``reg_clk`` reaches its 82 flops at
-0.434 to 0.453 ns (slow) and 0.181 to 0.201 ns (fast), on the same run.
+0.435 to 0.449 ns (slow) and 0.186 to 0.199 ns (fast), on the same run.
 
 The top's timing models count from an ideal edge at the pin instead, and give about
-0.22 ns less at the slow corner (the Views section has their figures). The latency that
+0.25 ns less at the slow corner (4.435 ns against 4.682 ns at the top's flops) (the Views section has their figures). The latency that
 the neighbours must match is the model's figure plus the delay of the chip's own
 buffer at our ``clk`` pin, which the clock report stands in for with sg13g2_buf_4.
 
@@ -193,8 +194,8 @@ the top's TopMetal2 straps comes on top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition (chan-r3)
-     - top (top-r6)
+     - partition (chan-r5)
+     - top (top-r8)
      - sum
      - limit
    * - VDD
@@ -204,12 +205,14 @@ the top's TopMetal2 straps comes on top of these figures.
      - 3%
    * - VSS
      - 0.04%
-     - 0.07%
-     - 0.11%
+     - 0.08%
+     - 0.12%
      - 3%
 
-Sign-off of top-r6 gives 133.05 mW for the block at the typical corner under the
-testbench's sustained workload.
+Sign-off of top-r8 gives 132.21 mW for the block at the typical corner under the
+testbench's sustained workload (each partition copy counted with the 25.08 mW of
+chan-r5's own run). The figure rests on activity from a simulation without cell delays,
+so glitch power is left out.
 
 Keep-outs and halos
 -------------------
@@ -239,7 +242,7 @@ Scan and test mode
 The block holds 20 scan chains of sg13g2_sdfrbp flops, each on a single clock and
 ordered by placement. Chains 4N to 4N+3 run through ``u_chanN``, 16 to 18 through the
 top's ``clk`` flops, and 19 through its ``reg_clk`` flops. The lengths below are those of
-the stitched databases of chan-r3 and top-r6.
+the final databases of chan-r5 and top-r8, as ``scripts/scan_shift`` shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -314,14 +317,15 @@ each folder lists the files with the checksums of sign-off's inputs.
      - ``ofdr_top.func.slow.sdc`` and the other mode and corner pairs, ``sdc/``
      - ``func`` and ``shift`` as sign-off timed them at each corner, and the source files
 
-The partition's folder holds the same views under ``ofdr_chan``. The abstract that the
-top was built with had no pin antenna data, so ``make views`` adds it to the partition's
-hand-off abstract, and at the top it counts the gates behind the partition pins.
+The partition's folder holds the same views under ``ofdr_chan``. The partition's
+abstract, which the top was built with, carries the gate and diffusion areas of its pins
+(``flow/lef_antenna.tcl``), and the top's hand-off abstract counts the gates behind the
+partition pins in its own.
 
 Each timing model carries the level's own clock tree in its arcs from the clock pin,
 with the earliest and latest insertion at its registers as clock tree path arcs. The
 models leave out the ports' driving cell, so their latency starts at the clock pin
-itself. The partition's models, written from chan-r3 with sign-off's extraction, give
+itself. The partition's models, written from chan-r5 with sign-off's extraction, give
 these insertions from ``clk`` (ns):
 
 .. list-table::
@@ -333,22 +337,22 @@ these insertions from ``clk`` (ns):
      - latest
      - latest SRAM clock pin
    * - slow
-     - 1.104
-     - 1.249
-     - 1.519
-     - 1.431
+     - 1.091
+     - 1.238
+     - 1.522
+     - 1.443
    * - typ
-     - 0.729
-     - 0.821
-     - 1.045
-     - 0.959
+     - 0.715
+     - 0.810
+     - 1.041
+     - 0.976
    * - fast
-     - 0.522
-     - 0.584
-     - 0.776
-     - 0.693
+     - 0.508
+     - 0.575
+     - 0.769
+     - 0.714
 
-The top's models, written from top-r6 in the same way, give these insertions from
+The top's models, written from top-r8 in the same way, give these insertions from
 ``clk`` to its own flops, its SRAM clock pins and the partition clock pins (ns). The
 partitions' flops lie behind their clock pins and are inside the partition's models.
 
@@ -362,28 +366,28 @@ partitions' flops lie behind their clock pins and are inside the partition's mod
      - SRAM clock pins
      - partition clock pins
    * - slow
-     - 4.235
-     - 4.377
-     - 4.594
-     - 4.356 to 4.405
-     - 2.905 to 2.945
+     - 4.279
+     - 4.435
+     - 4.762
+     - 4.416 to 4.501
+     - 3.169 to 3.182
    * - typ
-     - 2.704
-     - 2.795
-     - 2.968
-     - 2.777 to 2.811
-     - 1.843 to 1.869
+     - 2.722
+     - 2.827
+     - 3.064
+     - 2.810 to 2.867
+     - 2.004 to 2.013
    * - fast
-     - 1.869
-     - 1.935
-     - 2.091
-     - 1.922 to 1.946
-     - 1.254 to 1.270
+     - 1.877
+     - 1.954
+     - 2.144
+     - 1.938 to 1.983
+     - 1.362 to 1.368
 
-``reg_clk`` reaches its flops at 0.357 to 0.376 ns (slow), 0.227 to 0.246 ns (typ) and
-0.155 to 0.175 ns (fast) in the same models. The partition and top figures come from
-the ``clock_insertion`` files that ``make views`` wrote beside the models. They will
-change with the release run's views.
+``reg_clk`` reaches its flops at 0.362 to 0.377 ns (slow), 0.233 to 0.246 ns (typ) and
+0.162 to 0.175 ns (fast) in the same models. The partition and top figures come from
+the ``clock_insertion`` files that ``make views`` wrote beside the models from release
+run r2's databases.
 
 What the views leave out
 ------------------------

@@ -343,6 +343,28 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - 0.037
      - 0
      - 0
+   * - chan-r5
+     - ofdr_chan
+     - release run r2, clean checkout of afd4214 (pending list empty)
+     - full sign-off run: SIGNOFF PASS, 29 passed; ``--release`` PASS, 30 passed
+     - 57,939
+     - 424,158
+     - 0.177
+     - 0.0
+     - 0.051
+     - 0
+     - 0
+   * - top-r8
+     - ofdr_top
+     - release run r2: the same figures as top-a2 (the flow repeats at 11 threads)
+     - full sign-off run: SIGNOFF PASS, 30 passed; ``--release`` PASS, 31 passed
+     - 103,195
+     - 916,706
+     - 0.205
+     - 0.0
+     - 0.037
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 

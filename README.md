@@ -8,37 +8,58 @@ four records with a 1,024-point real FFT in four hardened channel partitions
 bin in the top (`ofdr_top`) and streams local retardance and PDL for 512 segments per
 sweep. The design holds 14 SRAMs.
 
-![Routed top ofdr_top, release run r1 (top-r7)](runs/images/top_route_r7.png)
+![Routed top ofdr_top, release run r2 (top-r8)](runs/images/top_route_r8.png)
 
-The design is **not signed off**. The release run r1 (`make signoff` from a clean
-checkout of commit 6666281, 11 threads, 162 minutes, `runs/release-r1.rst`) built
-both levels to GDS and ran both sign-off runs and every own check. The partition
-`ofdr_chan` passes (`SIGNOFF PASS`, 29 checks, chan-r4). The top ends `SIGNOFF FAIL`
-on one item: an SRAM mask input of the result buffer slews 0.653 ns against its
-0.5952 ns limit (29 other checks pass, the mutants among them). That miss stands in
-`signoff/pending`. All eight own checks pass on the release run. The figures of
-`runs/signoff.csv` were written by that run's `--record`.
+The design is **signed off**. Release run r2 (`make signoff NUM_THREADS=11` from a clean
+checkout of commit afd4214 with an empty build folder, 2 h 51 min,
+`runs/release-r2.rst`) built both levels to GDS and ended `SIGNOFF PASS ofdr_chan: 29
+passed` and `SIGNOFF PASS ofdr_top: 30 passed`, with all eight own checks passing.
+`runs/signoff.csv` is that run's `--record`. `signoff run --release` then passed at both
+levels on commit 5581d42, which adds that record and text in `doc/`, and `make views` built and checked
+every hand-off view of both levels from the run's databases.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, cycles per sweep | 20,480 | 20,480 | release r1, sign-off bench |
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | chan-r4 |
-| top sign-off | SIGNOFF PASS | FAIL: one SRAM pin slew (pending) | top-r7 |
-| partition setup / hold, extracted, slow / fast | >= 0 | +0.177 / +0.051 ns | chan-r4 |
-| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.213 / +0.037 ns | top-r7 |
-| flat timing, setup / hold, both modes | >= 0 | +0.182 / +0.033 ns | release r1, scripts/flat_timing |
-| clock insertion, latest sink | <= 5.1 ns | 5.008 ns (mean 4.695 ns, plan 4.8 ns) | release r1, `runs/clock_report.txt` |
-| clock skew across both levels | <= 0.7 ns | 0.484 ns | release r1, `runs/clock_report.txt` |
-| idle power | <= 15% of full load | 7.2% (11.663 mW against 163.080 mW, typical, estimate) | release r1, `runs/idle_power.txt` |
-| power at full load, typical corner | reported | 132.21 mW | top-r7 |
-| hold buffers, IR sum, channels, scan shift, four-state | own checks | all pass | release r1 |
-| top mutants | >= 26 of 30 | 26 of 30 | top-r7 |
-| top placed WNS, ideal clocks | >= -0.37 ns | -0.392 ns, over the budget; later stages closed it | top-r7 |
+| sustained throughput, cycles per sweep | 20,480 | 20,480 | release r2, sign-off bench |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r5 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | top-r8 |
+| partition setup / hold, extracted, slow / fast | >= 0 | +0.177 / +0.051 ns | chan-r5 |
+| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.205 / +0.037 ns | top-r8 |
+| flat timing, setup / hold, both modes | >= 0 | +0.182 / +0.033 ns | release r2, scripts/flat_timing |
+| clock insertion, latest sink | <= 5.1 ns | 5.009 ns (mean 4.696 ns, plan 4.8 ns) | release r2, `runs/clock_report.txt` |
+| clock skew across both levels | <= 0.7 ns | 0.483 ns | release r2, `runs/clock_report.txt` |
+| idle power | <= 15% of full load | 7.2% (11.666 mW against 163.083 mW, typical, estimate) | release r2, `runs/idle_power.txt` |
+| power at full load, typical corner | reported | 132.21 mW (activity without cell delays) | top-r8 |
+| hold buffers, IR sum, channels, scan shift, four-state | own checks | all pass (IR 0.12% per rail) | release r2 |
+| top mutants | >= 26 of 30 | 26 of 30 | top-r8 |
+| top placed WNS, ideal clocks | >= -0.37 ns | -0.392 ns, over the budget; later stages closed it | top-r8 |
 | outline | goal | 1,099.20 x 948.78 um and 2,242.08 x 2,566.62 um | both levels |
+
+## Release 1.0
+
+Tag `v1.0`. The release was built from commit afd4214; the commits after it up to the
+tag change only `runs/`, `doc/` and this file (`git diff --stat afd4214 v1.0`).
+
+- `ofdr_chan`: `SIGNOFF PASS` (chan-r5) and `signoff run --release` PASS.
+- `ofdr_top`: `SIGNOFF PASS` (top-r8) and `signoff run --release` PASS.
+- Targets met: every row of the table above except the top's placement budget and the
+  plan's aim for the mean clock insertion, which are the project's own and not the
+  specification's limits.
+- Open items, each with its figure:
+  - mean clock insertion 4.696 ns against the plan's 4.8 ns (0.104 ns short, band
+    0.1 ns); every sink within 5.1 ns (the plan states why);
+  - top placement WNS -0.392 ns against its -0.37 ns budget;
+  - the residual retardance bias of S1 with a tapered window (a fibre without
+    birefringence reads a median of about 850 codes);
+  - the stricter antenna deck flags one net per partition copy at a ratio of 260
+    against 200 (release run r1's GDS); sign-off's antenna check passes it;
+  - the weaknesses at the end of the design review (`reg_ack` one edge after
+    `reg_rst_n`, merged partition reset synchronizers, shift-mode reset removal not
+    simulated, five surviving mutants worked through from the RTL).
 
 ## Status
 
-Closed in this round (each in `doc/design_review.rst`, cases C1 to C10):
+Closed (each in `doc/design_review.rst`, cases C1 to C10):
 - Top mutants at 26 of 30: resets checked with stopped clocks, and each reset stepped
   through every clock period of a register write and read.
 - Synthesis, repair, sign-off and the own scripts read one cell Liberty, the platform's.
@@ -48,25 +69,17 @@ Closed in this round (each in `doc/design_review.rst`, cases C1 to C10):
   clock root; the flow's fast parasitics use the 0.88 factor.
 - A second ECO round repairs hold on a new extraction (the first release attempt,
   `runs/release-a1.rst`, missed hold by 0.098 ns in the partition).
+- Both ECO rounds buffer SRAM inputs beyond 90% of the SRAM's slew limit (release run
+  r1 failed on one at 0.653 ns against 0.5952 ns; release attempt a2 then failed only on
+  the stale pending row, `runs/release-a2.rst`).
 - The idle-power check reads only what OpenSTA's VCD reader parses, and writes a
   report; the clock report covers both corners and writes a report.
 - The top's timing exceptions are named by endpoint group (`runs/exceptions.rst`).
 - `make views` writes the hand-off views (GDS, LEF with pin antenna data, Liberty at
   three corners, netlists, SPEF, SDC) and checks them; `doc/integration.rst` holds the
-  integration notes.
+  integration notes with release run r2's figures.
 
-Open:
-- The top's SRAM pin slew above (pending). The flow now relieves SRAM inputs beyond 90%
-  of their limit in both ECO rounds; a trial on top-r7's database buffered three pins,
-  but no release run has been made with it.
-- `make views-chan` built and checked the partition's views from chan-r4; the top's
-  views wait for a passing top sign-off, and `signoff run --release` and the `v1.0` tag
-  were not made. The figures in
-  `doc/integration.rst` are top-r6's and are labelled so.
-- The stricter antenna deck was not run on the release GDS.
-- The residual retardance bias of S1 with a tapered window, and the weaknesses listed at
-  the end of the design review.
-- Top placement WNS is 0.02 ns over its budget.
+Open: the items of the release section above. `signoff/pending` is empty.
 
 ## Use
 
