@@ -248,10 +248,12 @@ proc fix_clock_leaves {max_um} {
 # TRUNK PADDING ON ROUTED PARASITICS
 # The clock stage pads the trunk on placement parasitics, which overstated the routed
 # insertion delay by about 0.25 ns in top-r6 (mean 4.60 ns against the plan's 4.8 ns).
-# Here cells go ahead of the trunk driver, one at a time and the largest that fits,
-# until the mean over both levels' sinks reaches the target or the next cell would put
-# the latest sink past max_ns. A partition's sinks count at its clock pin's arrival plus
-# the latencies that its final clock report gives.
+# Here a chain of one or two cells goes ahead of the trunk driver, chosen among all such
+# chains as the one that brings the mean over both levels' sinks nearest the target
+# while the latest sink stays within max_ns. Release run r2 added cells one at a time
+# in order of size and stopped at one sg13g2_buf_4 (mean 4.696 ns at sign-off), where a
+# slower chain fitted. A partition's sinks count at its clock pin's arrival plus the
+# latencies that its final clock report gives.
 proc partition_clock_figures {} {
     set channel [open $::partition_dir/final_clock.rpt]
     set text [read $channel]
@@ -299,45 +301,74 @@ proc pad_trunk {target_ns max_ns} {
     if {[llength $drivers] != 1} {
         error "expected one trunk driver, found [llength $drivers]"
     }
-    set driver [lindex $drivers 0]
-    set driver_input [$driver findITerm A]
-    lassign [$driver getLocation] x y
+    set driver_input [[lindex $drivers 0] findITerm A]
+    lassign [[lindex $drivers 0] getLocation] x y
     lassign [clock_spread] mean latest
     puts "ECO: trunk: mean [format %.3f $mean] ns, latest [format %.3f $latest] ns before padding"
-    set added 0
-    while {$target_ns - $mean > 0.02 && $added < 20} {
-        set placed 0
-        foreach master_name {sg13g2_dlygate4sd3_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
-            set net [$driver_input getNet]
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_trunk_$added]
-            set cell_net [odb::dbNet_create $block eco_trunk_net_$added]
-            $cell_net setSigType CLOCK
-            $driver_input disconnect
-            $driver_input connect $cell_net
-            [$cell findITerm A] connect $net
-            [$cell findITerm X] connect $cell_net
-            $cell setLocation $x [expr {$y - ($added + 1) * 3780}]
-            $cell setPlacementStatus PLACED
-            lassign [clock_spread] new_mean new_latest
-            if {$new_latest <= $max_ns && $new_mean <= $target_ns + 0.05} {
-                set mean $new_mean
-                set latest $new_latest
-                set placed 1
-                puts "ECO: trunk: $master_name added, mean [format %.3f $mean] ns, latest [format %.3f $latest] ns"
-                break
-            }
-            $driver_input disconnect
-            $driver_input connect $net
-            odb::dbInst_destroy $cell
-            odb::dbNet_destroy $cell_net
+    # A cell's delay here depends on its size and on the next one's input, from 0.08 ns
+    # (sg13g2_buf_8) to 0.2 ns (sg13g2_buf_1) ahead of the trunk driver in top-r8, so
+    # every chain of one or two cells is timed and the one that brings the mean nearest
+    # the target, with the latest sink within max_ns, is kept.
+    set masters {sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set chains {}
+    foreach first $masters {
+        lappend chains [list $first]
+        foreach second $masters {
+            lappend chains [list $first $second]
         }
-        if {!$placed} {
-            break
-        }
-        incr added
     }
-    puts "ECO: trunk: $added cells, mean [format %.3f $mean] ns, latest [format %.3f $latest] ns\
-        (target $target_ns ns, latest at most $max_ns ns)"
+    set best {}
+    set best_mean $mean
+    set best_latest $latest
+    foreach chain $chains {
+        set cells [insert_trunk_chain $block $driver_input $chain $x $y]
+        lassign [clock_spread] new_mean new_latest
+        remove_trunk_chain $block $driver_input $cells
+        if {$new_latest <= $max_ns && $new_mean <= $target_ns + 0.05 && $new_mean > $best_mean} {
+            set best $chain
+            set best_mean $new_mean
+            set best_latest $new_latest
+        }
+    }
+    if {[llength $best] > 0} {
+        insert_trunk_chain $block $driver_input $best $x $y
+        lassign [clock_spread] mean latest
+    }
+    puts "ECO: trunk: [llength $best] cells ([join $best {, }]), mean [format %.3f $mean] ns, latest\
+        [format %.3f $latest] ns (target $target_ns ns, latest at most $max_ns ns)"
+}
+
+# Cells ahead of the trunk driver's input, the first one nearest the clock port's side.
+proc insert_trunk_chain {block driver_input chain x y} {
+    set cells {}
+    set index 0
+    foreach master_name [lreverse $chain] {
+        set net [$driver_input getNet]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_trunk_$index]
+        set cell_net [odb::dbNet_create $block eco_trunk_net_$index]
+        $cell_net setSigType CLOCK
+        $driver_input disconnect
+        $driver_input connect $cell_net
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $cell_net
+        $cell setLocation $x [expr {$y - ($index + 1) * 3780}]
+        $cell setPlacementStatus PLACED
+        set driver_input [$cell findITerm A]
+        lappend cells $cell
+        incr index
+    }
+    return $cells
+}
+
+proc remove_trunk_chain {block driver_input cells} {
+    set first [lindex $cells end]
+    set net [[$first findITerm A] getNet]
+    foreach cell $cells {
+        set cell_net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $cell_net
+    }
+    $driver_input connect $net
 }
 
 # The second round has nothing to do where the first round's hold repair held once its
@@ -373,11 +404,12 @@ set eco_hold_margin 0.05
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 if {!$hold_only} {
-    if {$design eq "ofdr_top"} {
-        pad_trunk 4.8 5.02
-    }
     fix_loads 0.8 1.2
     fix_clock_leaves 300.0
+    # After the leaf buffers, so that the latest sink that the padding counts has them.
+    if {$design eq "ofdr_top"} {
+        pad_trunk 4.8 5.04
+    }
     fix_macro_pin_slew 0.9
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering
