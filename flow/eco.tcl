@@ -372,8 +372,19 @@ proc remove_trunk_chain {block driver_input cells} {
 }
 
 # The second round has nothing to do where the first round's hold repair held once its
-# nets were routed and extracted.
-if {$hold_only && [sta::worst_slack -min] >= 0.0 && [llength [macro_slew_violators 1.0]] == 0} {
+# nets were routed and extracted, and no net that the first round routed again broke a
+# load limit. In release attempt r3 two output registers' nets, rerouted after their
+# loads were resized, grew from 0.177 to 0.292 pF and from 0.179 to 0.275 pF (the first
+# round's extraction against sign-off's), and sign-off's capacitance check failed them
+# at the top (335 and 316 fF at the pin, limit 300); this round saw them and kept the
+# database. The round now relieves loads too, at 0.9 of the limits.
+proc load_violators {share slew_ns} {
+    return [lsort -unique [concat [capacitance_violators [expr {$share * 0.30}]] \
+        [lsearch -all -inline -glob [capacitance_violators [expr {$share * 0.064}]] *u_macro/*] \
+        [slew_violators $slew_ns]]]
+}
+if {$hold_only && [sta::worst_slack -min] >= 0.0 && [llength [macro_slew_violators 1.0]] == 0
+        && [llength [load_violators 0.9 1.2]] == 0} {
     puts "ECO: hold only: worst hold slack [format %.3f [sta::worst_slack -min]] ns, database unchanged"
     write_stage $build_dir/$eco_out.odb
     exit
@@ -416,6 +427,7 @@ if {!$hold_only} {
 }
 if {$hold_only} {
     fix_macro_pin_slew 0.9
+    fix_loads 0.9 1.2
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
