@@ -383,8 +383,8 @@ proc load_violators {share slew_ns} {
         [lsearch -all -inline -glob [capacitance_violators [expr {$share * 0.064}]] *u_macro/*] \
         [slew_violators $slew_ns]]]
 }
-if {$hold_only && [sta::worst_slack -min] >= 0.0 && [llength [macro_slew_violators 1.0]] == 0
-        && [llength [load_violators 0.9 1.2]] == 0} {
+if {$hold_only && [sta::worst_slack -min] >= 0.0 && [sta::worst_slack -max] >= 0.0
+        && [llength [macro_slew_violators 1.0]] == 0 && [llength [load_violators 0.9 1.2]] == 0} {
     puts "ECO: hold only: worst hold slack [format %.3f [sta::worst_slack -min]] ns, database unchanged"
     write_stage $build_dir/$eco_out.odb
     exit
@@ -425,9 +425,16 @@ if {!$hold_only} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering
 }
+# The load buffers add delay and their routes move others: in release attempt r4 the
+# second round's seven load buffers and 60 rerouted nets left one register-port path
+# at -0.010 ns at sign-off (core_addr[7] to u_regs.win_addr[2], through five
+# sg13g2_buf_1 fanout buffers), with no setup repair after them. Setup is repaired as
+# in the first round, by sizing.
 if {$hold_only} {
     fix_macro_pin_slew 0.9
     fix_loads 0.9 1.2
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_buffering
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
