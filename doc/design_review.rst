@@ -142,7 +142,7 @@ that test or run has been done.
      - medium
      - a diode beside every gate that a partition input reaches; ANTENNAGATEAREA and ANTENNADIFFAREA on every pin of the abstract
      - sign-off's antenna check at both levels; stricter deck on the release GDS
-     - sign-off antenna passes at both levels (release run r1); the stricter deck was not run on its GDS
+     - sign-off antenna passes at both levels (release runs r1, r2 and attempt r3); the stricter deck flags no gate at the partition's edge on release run r1's top GDS, release run r2's partition GDS or release attempt r3's GDS of either level (its one remaining flag, inside an SRAM, is C11)
    * - C4
      - synthesis mapped with the kit's Liberty 0.1.4 while repair and sign-off read the platform's 0.1.3
      - low
@@ -185,6 +185,30 @@ that test or run has been done.
      - both ECO rounds buffer every SRAM input beyond 90% of that limit beside its pin
      - sign-off electrical at the top
      - closed: sign-off's electrical check passes at the top in release attempt a2 (top-a2) and release run r2 (top-r8, SIGNOFF PASS); four SRAM inputs buffered, the worst SRAM input then 0.512 ns (``u_window_ctrl.u_table.u_macro/A_ADDR[3]``, top-a2)
+   * - C11
+     - the flow's antenna check leaves out the SRAM's own Metal2 behind each input pin; the kit's deck made stricter read 260 against 200 (184 from Metal4, 75 from Metal2, nearly all inside the SRAM) at bank 0's ``A_ADDR[4]`` in every partition copy of release runs r1 and r2, whose gate side reaches its driver only through a Metal5 jumper; the flow's check read 185.75
+     - medium
+     - every SRAM input that logic drives gets a diode, fixed in the first rows beyond the halo on the pin's side (248 a partition, at most 31.6 um from the pin); a first trial legalized them up to 200 um away
+     - the stricter deck on the release GDS of both levels; sign-off's antenna, DRC and LVS checks
+     - closed: the stricter deck flags nothing on the GDS of release attempts r3 and r4 at either level (partition 6 minutes, top 21 minutes each); sign-off passes antenna, DRC and LVS at both levels in both attempts
+   * - C12
+     - the ECO padded the trunk with cells in order of size and stopped at one sg13g2_buf_4, before the leaf buffers that set the latest sink: mean insertion 4.696 ns in release run r2, 0.104 ns below the plan's 4.8 ns
+     - low
+     - the padding runs after the leaf buffers and times every chain of one or two cells ahead of the trunk driver, keeping the one nearest 4.8 ns with the latest sink within 5.04 ns
+     - own clock report on the release run
+     - closed: release attempt r3 mean 4.778 ns, latest 5.051 ns, skew 0.440 ns; release attempt r4 mean 4.758 ns, latest 5.063 ns, skew 0.469 ns
+   * - C13
+     - the ECO's first round rerouted two output registers' nets after resizing their loads, and they grew from 0.177 to 0.292 pF and from 0.179 to 0.275 pF; sign-off's capacitance check failed them at the top in release attempt r3 (335 and 316 fF at the pin, limit 300 fF), since the second round kept the database once hold was met
+     - medium
+     - the second round, on its own extraction, also buffers drivers beyond 0.9 of the load limits
+     - sign-off's electrical check at the top
+     - closed: sign-off's electrical check passes at the top in release attempt r4 (19 of 19); the round's load buffers then slowed a setup path (C14)
+   * - C14
+     - the second ECO round's seven load buffers and 60 rerouted nets left one register-port path of the top at -0.010 ns at sign-off in release attempt r4 (``core_addr[7]`` to ``u_regs.win_addr[2]``, through five sg13g2_buf_1 fanout buffers); the round repaired hold only
+     - medium
+     - the second round repairs setup by sizing after its load buffers, as the first does, and is not skipped while setup misses on its extraction
+     - sign-off's slack check at the top
+     - open: a trial of the round on attempt r4's first-round database, with its final stage, reads setup +0.155 ns in the flow's final report, and sign-off's run on it passes every check but the comparison with the committed record (excepted endpoints 13,028 against 13,024; setup +0.155 ns, hold +0.034 ns); no clean run yet
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
@@ -225,10 +249,3 @@ Weaknesses found in this work and left open:
 - Synthesis merges the four equal partition reset synchronizers into one
   (``g_chan_reset[0].u_reset``) where the plan gives each partition its own.
 - Removal of the resets in shift mode is left to the tester and not simulated.
-- The kit's antenna deck made stricter as sign-off's closing notes give it (a driver
-  joined only through a higher metal no longer counts as a diode) flags one net of the
-  partition on release run r1's GDS of each level: a gate pair inside bank 0's SRAM
-  near its port-A address pins (partition coordinates 354.9, 683 to 685 um), at a
-  cumulative ratio of 260 against 200, of which 184 comes from Metal4. It stands in all
-  four copies. Sign-off's antenna check and the kit's deck as installed pass it; its
-  cause in the flow's repair was not worked out.

@@ -313,27 +313,28 @@ The clock-tree stage builds this plan as follows.
   shift paths get hold repair too, with a setup margin of 0.15 ns because sign-off's
   slow extraction carries 12% more capacitance than the flow's estimate.
 
-The mean stays short of 4.8 ns. Release run r2's clock report (top-r8 with chan-r5,
-slow corner, sign-off's parasitics) gives a mean of 4.696 ns over every flop and SRAM
+Release 1.0 left the mean short of 4.8 ns: release run r2's clock report (top-r8 with
+chan-r5, slow corner, sign-off's parasitics) gives 4.696 ns over every flop and SRAM
 clock pin, 0.104 ns below the aim and so just outside the 0.1 ns band, with the latest
-sink at 5.009 ns and 0.483 ns of skew across both levels. The bulk of the tree is
-balanced: the middle 80% of the top's sinks lie between 4.649 and 4.755 ns and of the
-partitions' between 4.681 and 4.721 ns. The latest sink is set by tails of about 1% of
-the sinks (185 above 4.9 ns):
+sink at 5.009 ns and 0.483 ns of skew across both levels. The ECO then added one cell
+to the trunk in order of size, before the leaf buffers that set the latest sink. Since
+release 1.0 it pads the trunk after the leaf buffers, and times every chain of one or
+two cells ahead of the trunk driver (a single cell there adds 0.08 ns for sg13g2_buf_8
+to 0.2 ns for sg13g2_buf_1), keeping the one nearest 4.8 ns with the latest sink within
+5.04 ns on its own extraction, which leaves 0.06 ns of the 5.1 ns limit for the
+difference to sign-off's (0.012 ns in release attempt r3). Release attempt r3's clock
+report gives a mean of 4.778 ns, the latest sink at 5.051 ns and 0.440 ns of skew;
+release attempt r4's 4.758 ns, 5.063 ns and 0.469 ns. Neither attempt is signed off (the release notes in the
+README say why), so these figures stand for the current flow but not for a signed-off
+database.
 
-- two register-port flops of the top (``core_wdata[15]``, ``core_rdata_hold[29]``),
-  about 500 um apart, that the ECO's leaf rule gave a buffer of their own between them,
-  5.009 and 5.004 ns;
-- in each partition, the capture-side flops and the capture SRAM's clock pin in the
-  corner farthest from the partition's clock pin, up to 4.991 ns, about 0.29 ns after
-  the partition's median.
-
-The ECO pads the trunk only while the latest sink stays within 5.02 ns, which keeps
-0.08 ns of the 5.1 ns limit for the difference between the flow's extraction and
-sign-off's, so the mean stops about 0.31 ns below the latest sink. To bring the mean to
-4.8 ns these tails must be balanced first: the leaf rule's pair split onto the nearest
-leaves of the tree, and the partition's far leaves driven earlier. Neither is done; the
-specification's limits (every sink within 5.1 ns, skew within 0.7 ns) are met.
+The mean stops about 0.27 ns below the latest sink, which tails of about 2% of the
+sinks set (348 above 4.9 ns in attempt r3): in each partition, the capture-side flops
+in the corner farthest from the partition's clock pin (up to 5.051 ns in attempt r3),
+and at the top the register-port flops that the ECO's leaf rule gave buffers of their
+own (up to 5.042 ns). Balancing them (the leaf rule's sinks split onto the nearest
+leaves of the tree, the partition's far leaves driven earlier) would let the mean reach
+4.8 ns; neither is done.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer on ``clk``.
 Each partition's reset passes a second two-flop stage of its own, so that its long wire

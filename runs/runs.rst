@@ -365,6 +365,50 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - 0.037
      - 0
      - 0
+   * - chan-r6
+     - ofdr_chan
+     - release attempt r3, clean checkout of d979a8b: a diode at every driven SRAM input (248)
+     - full sign-off run: SIGNOFF PASS, 29 passed
+     - 58,140
+     - 425,656
+     - 0.027
+     - 0.0
+     - 0.023
+     - 0
+     - 0
+   * - top-r9
+     - ofdr_top
+     - release attempt r3: SRAM input diodes; trunk padding by the best chain of one or two cells after the leaf buffers
+     - full sign-off run: SIGNOFF FAIL, 29 passed, electrical failed (two output registers' nets at 335 and 316 fF, limit 300)
+     - 103,319
+     - 917,660
+     - 0.073
+     - 0.0
+     - 0.029
+     - 0
+     - 0
+   * - chan-r7
+     - ofdr_chan
+     - release attempt r4, clean checkout of ac676ae: second ECO round relieves loads
+     - full sign-off run: SIGNOFF PASS, 29 passed
+     - 58,143
+     - 425,762
+     - 0.013
+     - 0.0
+     - 0.055
+     - 0
+     - 0
+   * - top-r10
+     - ofdr_top
+     - release attempt r4: second ECO round relieves loads (repairs hold only)
+     - full sign-off run: SIGNOFF FAIL, 29 passed, slack failed (one path at -0.010 ns)
+     - 103,321
+     - 917,918
+     - -0.010
+     - -0.010
+     - 0.034
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 

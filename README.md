@@ -10,7 +10,7 @@ sweep. The design holds 14 SRAMs.
 
 ![Routed top ofdr_top, release run r2 (top-r8)](runs/images/top_route_r8.png)
 
-The design is **signed off**. Release run r2 (`make signoff NUM_THREADS=11` from a clean
+Release 1.0 of the design is **signed off**; the flow changes made since are in the section after it, and have not yet had a clean signed-off run. Release run r2 (`make signoff NUM_THREADS=11` from a clean
 checkout of commit afd4214 with an empty build folder, 2 h 51 min,
 `runs/release-r2.rst`) built both levels to GDS and ended `SIGNOFF PASS ofdr_chan: 29
 passed` and `SIGNOFF PASS ofdr_top: 30 passed`, with all eight own checks passing.
@@ -47,19 +47,47 @@ tag change only `runs/`, `doc/` and this file (`git diff --stat afd4214 v1.0`).
   specification's limits.
 - Open items, each with its figure:
   - mean clock insertion 4.696 ns against the plan's 4.8 ns (0.104 ns short, band
-    0.1 ns); every sink within 5.1 ns (the plan states why);
+    0.1 ns); every sink within 5.1 ns (the plan states why); the flow after 1.0 reaches
+    4.758 ns, not yet signed off;
   - top placement WNS -0.392 ns against its -0.37 ns budget;
   - the residual retardance bias of S1 with a tapered window (a fibre without
     birefringence reads a median of about 850 codes);
   - the stricter antenna deck flags one net per partition copy at a ratio of 260
-    against 200 (release run r1's GDS); sign-off's antenna check passes it;
+    against 200 (release run r1's GDS); sign-off's antenna check passes it; the flow
+    after 1.0 gives every driven SRAM input a diode, and the deck then flags nothing;
   - the weaknesses at the end of the design review (`reg_ack` one edge after
     `reg_rst_n`, merged partition reset synchronizers, shift-mode reset removal not
     simulated, five surviving mutants worked through from the RTL).
 
+## After release 1.0
+
+The flow changed after the tag (design review C11 to C14), and no clean run of the
+current commit has been signed off yet:
+
+- a diode at every SRAM input that logic drives, at both levels (C11): the stricter
+  antenna deck now flags nothing on the GDS of release attempts r3 and r4 at either
+  level;
+- trunk padding by the best chain of one or two cells after the leaf buffers (C12):
+  mean clock insertion 4.778 ns in attempt r3 and 4.758 ns in attempt r4 (plan 4.8 ns),
+  latest sink 5.051 and 5.063 ns (limit 5.1 ns);
+- the second ECO round relieves loads on its own extraction (C13), and then repairs
+  setup by sizing (C14).
+
+Release attempt r3 (d979a8b, `runs/release-r3.rst`) passed at the partition and failed
+the top's capacitance check on two rerouted output nets (335 and 316 fF against 300 fF).
+Release attempt r4 (ac676ae, `runs/release-r4.rst`, a clean `make signoff
+NUM_THREADS=11`) passed at the partition (setup +0.013 ns) and at the top's electrical
+check, and missed the top's setup by 0.010 ns on one register-port path, which the
+second round's load buffers and reroutes had slowed. The setup repair of C14 was tried
+on that run's first-round database: sign-off's slack and electrical checks then pass
+(setup +0.155 ns, hold +0.034 ns; every other check passed but the comparison with the
+committed record, excepted endpoints 13,028 against 13,024; not a clean run); the change has not yet had a clean run. Release
+1.0 and its views stay the signed-off hand-off set; `runs/signoff.csv` is still release
+run r2's record.
+
 ## Status
 
-Closed (each in `doc/design_review.rst`, cases C1 to C10):
+Closed (each in `doc/design_review.rst`, cases C1 to C13):
 - Top mutants at 26 of 30: resets checked with stopped clocks, and each reset stepped
   through every clock period of a register write and read.
 - Synthesis, repair, sign-off and the own scripts read one cell Liberty, the platform's.
@@ -75,11 +103,17 @@ Closed (each in `doc/design_review.rst`, cases C1 to C10):
 - The idle-power check reads only what OpenSTA's VCD reader parses, and writes a
   report; the clock report covers both corners and writes a report.
 - The top's timing exceptions are named by endpoint group (`runs/exceptions.rst`).
+- After release 1.0: a diode at every SRAM input that logic drives (the stricter antenna
+  deck's flag inside bank 0's SRAM), trunk padding by the best chain of one or two
+  cells after the leaf buffers (the mean clock insertion), and a second ECO round that
+  relieves loads on its own extraction (release attempt r3's two output nets).
 - `make views` writes the hand-off views (GDS, LEF with pin antenna data, Liberty at
   three corners, netlists, SPEF, SDC) and checks them; `doc/integration.rst` holds the
   integration notes with release run r2's figures.
 
-Open: the items of the release section above. `signoff/pending` is empty.
+Open: the items of the release section above, less the two that the flow now addresses,
+and a clean signed-off run of the current flow (section after release 1.0).
+`signoff/pending` is empty.
 
 ## Use
 
