@@ -439,19 +439,21 @@ if {$hold_only} {
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
-# Only new and resized cells move; the rest stay where they were routed.
+# Only new and resized cells move; the rest stay where they were routed, and the
+# floorplan's fixed cells (SRAM input diodes, partition reset synchronizers) stay fixed.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![$inst isBlock] && [dict exists $before $name]
             && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
 legalize $build_dir/${eco_out}_failed.odb
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus [expr {$status eq "FIRM" ? "FIRM" : "PLACED"}]
 }
 
 # TOUCHED NETS

@@ -1,6 +1,7 @@
 source flow/settings_common.tcl
 source flow/settings_chan.tcl
 source flow/scan.tcl
+source flow/antenna.tcl
 
 read_kit_lefs
 read_kit_libs slow
@@ -272,6 +273,11 @@ foreach cell $beside_bank0 {
     set x [expr {$x + $cell_width}]
 }
 puts "capture registers: read [dict size $read_flops], write [dict size $write_flops], cells beside bank 0 [llength $beside_bank0]"
+
+# SRAM INPUT DIODES
+
+# In the free sites beside the SRAM pins, after the capture registers; they stay fixed.
+place_macro_input_diodes
 
 # PINS
 

@@ -1,6 +1,7 @@
 source flow/settings_common.tcl
 source flow/settings_top.tcl
 source flow/scan.tcl
+source flow/antenna.tcl
 
 read_kit_lefs
 read_partition_lef
@@ -215,6 +216,82 @@ proc trim_rows_under_macros {} {
     puts "rows trimmed under macros: $trimmed"
 }
 trim_rows_under_macros
+
+# PARTITION RESET SYNCHRONIZERS
+
+# Each partition's reset passes a two-flop stage of its own next to the root at the
+# centre of the cross, on its partition's side, so that its long wire to the
+# partition's reset pin starts from a flop of its own. Each pair is fixed here: west
+# partitions' pairs just west of the south-north channel, east ones just east of it,
+# north ones two rows above the centre, south ones two rows below.
+proc fix_in_row {inst x y} {
+    set block $::block
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width [[$inst getMaster] getWidth]
+        if {[$box xMin] > $x || [$box xMax] < $x + $width} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    if {$best eq ""} {
+        error "no row for [$inst getName] at [um $x] [um $y]"
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}] [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
+proc place_reset_pairs {} {
+    set block $::block
+    set dbu [$block getDbUnitsPerMicron]
+    set centre_x [expr {round(($::x0 + $::partition_width + $::channel_width / 2.0) * $dbu)}]
+    set centre_y [expr {round(($::y0 + $::partition_height + $::arm / 2.0) * $dbu)}]
+    set pairs 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^g_chan_reset\\\[([0-3])\\\]\.u_reset\.stage([12])_reg} [$inst getName] -> index stage]} {
+            continue
+        }
+        set flop($index,$stage) $inst
+    }
+    for {set index 0} {$index < 4} {incr index} {
+        if {![info exists flop($index,1)] || ![info exists flop($index,2)]} {
+            error "partition reset synchronizer $index not found: synthesis merged it"
+        }
+        set partition [$block findInst u_chan$index]
+        set pin_x [lindex [[$partition findITerm rst_n] getAvgXY] 1]
+        set pin_y [lindex [[$partition findITerm rst_n] getAvgXY] 2]
+        set east [expr {$pin_x > $centre_x}]
+        set north [expr {$pin_y > $centre_y}]
+        set width [[$flop($index,1) getMaster] getWidth]
+        set gap [expr {round(($::channel_width / 2.0 + 10.0) * $dbu)}]
+        set y [expr {$centre_y + ($north ? 2 : -3) * round($::row_height * $dbu)}]
+        if {$east} {
+            set x1 [expr {$centre_x + $gap}]
+            set x2 [expr {$x1 + $width + round(2 * $::site_width * $dbu)}]
+        } else {
+            set x1 [expr {$centre_x - $gap - $width}]
+            set x2 [expr {$x1 - $width - round(2 * $::site_width * $dbu)}]
+        }
+        fix_in_row $flop($index,1) $x1 $y
+        fix_in_row $flop($index,2) $x2 $y
+        incr pairs
+    }
+    puts "partition reset synchronizers fixed beside the root: $pairs"
+}
+place_reset_pairs
+
+# SRAM INPUT DIODES
+
+# In the free sites beside the SRAM pins; they stay fixed.
+place_macro_input_diodes
 
 # CHANNELS
 

@@ -21,7 +21,7 @@ if {[info exists ::partition]} {
 } else {
     place_input_diodes
 }
-place_macro_input_diodes
+connect_macro_input_diodes
 legalize $build_dir/6_grt_failed.odb
 
 # GLOBAL ROUTE

@@ -21,9 +21,10 @@ set_dont_use $dont_use_cells
 # reweights nets from a timing graph that the stitching changes right after.
 global_placement -routability_driven -density $place_density
 
-# The floorplan's fixed cells may be resized and moved from here on.
+# The floorplan's fixed cells may be resized and moved from here on, except the SRAM
+# input diodes.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM" && ![string match sram_diode_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

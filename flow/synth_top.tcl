@@ -18,6 +18,13 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_slang --top $::env(SYNTH_TOP) {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 
+# PARTITION RESET SYNCHRONIZERS
+# The four are equal, and synthesis would merge them into one register that drives
+# every partition's reset across the die; the plan gives each partition its own, so
+# their flops are kept apart. The RTL frontend has already flattened the design.
+select -assert-count 8 {c:$driver$g_chan_reset*}
+setattr -set keep 1 {c:$driver$g_chan_reset*}
+
 # The hardened views are built at the default TAPS, and netlist readers take no parameters.
 foreach module $::env(SYNTH_BLACKBOXES) {
     setparam -unset TAPS t:$module

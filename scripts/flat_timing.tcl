@@ -52,6 +52,30 @@ if {[catch {
         set tns [total_negative_slack -$limit]
         puts [format "RESULT %s %s %s wns %.3f tns %.3f" $mode $corner $check $wns $tns]
     }
+
+    # PARTITION RESETS
+    # In the functional mode each partition's reset comes from its own synchronizer at
+    # the top; recovery (max) and removal (min) are read at the partition's flops, on
+    # the worst path through the partition's reset pin. In the shift mode test_mode
+    # takes the reset straight from the rst_n pin, whose hold is false by the SDC, so
+    # there is no removal check to read.
+    if {$mode eq "func"} {
+        foreach partition $partitions {
+            set name [get_full_name $partition]
+            foreach {check limit} {recovery max removal min} {
+                set paths [find_timing_paths -through [get_pins $name/rst_n] -path_delay $limit \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $paths] == 0} {
+                    error "no $check path through $name/rst_n"
+                }
+                set path [lindex $paths 0]
+                set startpoint [get_full_name [get_property $path startpoint]]
+                set endpoint [get_full_name [get_property $path endpoint]]
+                puts [format "RESET %s %s %s slack %.3f from %s to %s" $corner $name $check \
+                    [get_property $path slack] $startpoint $endpoint]
+            }
+        }
+    }
 } message]} {
     puts "FAIL  $message"
     exit 1
