@@ -338,7 +338,14 @@ leaves of the tree, the partition's far leaves driven earlier) would let the mea
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer on ``clk``.
 Each partition's reset passes a second two-flop stage of its own, so that its long wire
-starts from a flop rather than from the far end of the core reset tree. ``reg_rst_n`` clears only the request flag of
+starts from a flop rather than from the far end of the core reset tree. The four stages
+(``g_chan_reset[0..3].u_reset``) sit next to the clock root at the centre of the cross,
+each on its partition's side of the south-north channel and two or three rows from the
+centre, fixed there by the floorplan; their wires to the partitions' reset pins run
+about 330 um each. Their registers are equal, so synthesis keeps them apart on
+purpose: merged, one register drove all four partitions' resets across the die (release
+1.0). Recovery and removal at each partition's flops are read by the flat-timing check
+in the functional mode at both corners. ``reg_rst_n`` clears only the request flag of
 the register port. The reset rules and minimum lengths are in the interface document.
 
 Timing budgets

@@ -1,6 +1,8 @@
 chan-p1: first placement of the partition
 =========================================
 
+Release: none; a development run before release 1.0.
+
 The first scan-inserted netlist (25,808 cells after synthesis) was placed at 54% of the
 core less macros and halos, on a 1,056 x 911 um die. Placed timing read:
 

@@ -1,6 +1,8 @@
 chan-p3: partition bands sized from flop area
 =============================================
 
+Release: none; a development run before release 1.0.
+
 chan-p2 gave the interpolator band 0.4 of the logic area and overflowed by 2,158 at
 global route. chan-p3 sized the bands from flop area instead (interpolator and packer
 against FFT and bin port, about 1 to 2), which cut the overflow to 1,216:

@@ -1,6 +1,8 @@
 chan-p4: partition without overflow, within the placed budget
 =============================================================
 
+Release: none; a development run before release 1.0.
+
 chan-p3 overflowed by 1,216 over bank 0 and read -1.80 ns. The diagnosis of its
 congestion map:
 

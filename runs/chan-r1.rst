@@ -1,6 +1,8 @@
 chan-r1: first routed partition and its first full sign-off run
 ================================================================
 
+Release: none; a development run before release 1.0.
+
 The partition went from the chan-p4 placement through the new stages: clock tree with
 the SRAM clock pins on the register tree's leaves, global route with repair and
 antenna diodes, detailed route, fill, and GDS by KLayout from the final DEF.

@@ -1,6 +1,8 @@
 chan-r2: port buffers and setup margin
 ======================================
 
+Release: none; a development run before release 1.0.
+
 chan-r1's three failures were fixed in the flow: ``buffer_ports`` after global
 placement, setup repair with a margin of 0.15 ns after the clock tree and at global
 route, hold repair without ``-allow_setup_violations``, and an ``[[allow]]`` entry for

@@ -1,6 +1,8 @@
 chan-r3: ECO on the routed partition, sign-off passes
 =====================================================
 
+Release: none; a development run before release 1.0.
+
 chan-r2's last misses were repaired by the ECO stage on its routed database. The stage
 extracts the slow and fast corners in a session of its own (extraction drops the
 router's patches, so that session writes no database), then repairs on those

@@ -1,6 +1,8 @@
 release-a1: trials of the closure changes and the first release attempt
 =======================================================================
 
+Release: none; an attempt towards release 1.0, which release run r2 later signed off.
+
 The closure changes went through short trials in a build folder of their own before
 the first ``make signoff`` from a clean checkout. The trials and the attempt decided
 the last three flow changes (a second hold round, one ECO for both levels and the

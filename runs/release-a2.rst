@@ -1,6 +1,8 @@
 release-a2: make signoff from a clean checkout of 4da4e17 (chan-a2, top-a2)
 ===========================================================================
 
+Release: none; an attempt towards release 1.0, which release run r2 later signed off.
+
 ``make signoff NUM_THREADS=11 SIGNOFF_SIDE_JOBS=4`` ran from a fresh clone of commit
 4da4e17, the first commit with the SRAM pin relief in both ECO rounds, with an empty
 build folder: 171 minutes in all, 80 of them after the top's sign-off ended, waiting for

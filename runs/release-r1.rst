@@ -1,6 +1,8 @@
 release-r1: make signoff from a clean checkout of 6666281 (chan-r4, top-r7)
 ===========================================================================
 
+Release: none; an attempt towards release 1.0, which release run r2 later signed off.
+
 ``make signoff NUM_THREADS=11`` ran from a fresh clone of commit 6666281 with an empty
 build folder, on an otherwise idle machine: start 10:33, end 13:16, 162 minutes in all
 (both levels from RTL to GDS, the partition's sign-off beside the top's layout, the

@@ -1,6 +1,8 @@
 release-r2: make signoff from a clean checkout of afd4214 (chan-r5, top-r8)
 ===========================================================================
 
+Release: 1.0 (build commit afd4214, record commit 5581d42). This is the run that signed release 1.0 off.
+
 ``make signoff NUM_THREADS=11 SIGNOFF_SIDE_JOBS=4`` ran from a fresh clone of commit
 afd4214 with an empty build folder: start 16:52, end 19:43, 171 minutes in all (both
 levels from RTL to GDS, the partition's sign-off beside the top's layout, the top's

@@ -1,6 +1,8 @@
 release-r3: make signoff from a clean checkout of d979a8b (chan-r6, top-r9), failed
 =====================================================================================
 
+Release: none; an attempt towards release 1.1 after release 1.0 (it failed, see below).
+
 Commit d979a8b adds two changes to release 1.0's flow: a diode at every SRAM input that
 logic drives, at both levels (design review C11), and trunk padding that times every
 chain of one or two cells after the leaf buffers (C12). ``make signoff NUM_THREADS=11

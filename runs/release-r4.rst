@@ -1,6 +1,8 @@
 release-r4: make signoff from a clean checkout of ac676ae (chan-r7, top-r10), failed
 ======================================================================================
 
+Release: none; an attempt towards release 1.1 after release 1.0 (it failed, see below).
+
 Commit ac676ae adds to release attempt r3's commit a second ECO round that relieves
 loads on its own extraction (design review C13). ``make signoff NUM_THREADS=11
 SIGNOFF_SIDE_JOBS=4`` ran from a fresh clone with an empty build folder from 22:48; for

@@ -409,6 +409,28 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - 0.034
      - 0
      - 0
+   * - chan-d4
+     - ofdr_chan
+     - trial of f749b86's partition flow from the floorplan (attempt r4's netlist, which is unchanged): the 248 SRAM input diodes in free sites at the floorplan, all within 6.2 um of their pins; the release run's partition repeats it to global route exactly
+     - global route (after repair)
+     - 28,847
+     - 425,352
+     - 0.016
+     - 0.0
+     - -0.028
+     - 0
+     - not run
+   * - top-d3
+     - ofdr_top
+     - trial of f749b86's top flow from synthesis, with attempt r4's partition views: partition reset synchronizers kept apart and fixed beside the root, SRAM input diodes at the floorplan; placed WNS -0.282 ns; after repair a chain of 20 rebuffer cells on an eigen-unit path (left to the ECO's chain removal)
+     - global route (after repair)
+     - 53,449
+     - 916,103
+     - -0.281
+     - -0.309
+     - 0.045
+     - 0
+     - not run
 
 Records of the runs that decided something follow in the files beside this one.
 

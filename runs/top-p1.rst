@@ -1,6 +1,8 @@
 top-p1: first placement of the top
 ==================================
 
+Release: none; a development run before release 1.0.
+
 The top was placed with the four partition abstracts from chan-p3 (R0, MY, MX, R180
 around the centre), 39.84 um channels and an arm sized from the top's synthesized cell
 area at 60%. The top's own logic is 44,782 cells after synthesis, about three times the

@@ -1,6 +1,8 @@
 top-p3: top arm sized from routing demand
 =========================================
 
+Release: none; a development run before release 1.0.
+
 top-p1 overflowed by 224,999. Two causes were found in its congestion map:
 
 - The scan chains were ordered on unlegalized positions with a row pitch in the wrong

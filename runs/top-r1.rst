@@ -1,6 +1,8 @@
 top-r1: first clock tree and routing of the top
 ===============================================
 
+Release: none; a development run before release 1.0.
+
 top-r1 ran the top from placement (top-p5's RTL, with the chan-r3 abstract) through
 the clock-tree stage and global routing with repair, and stopped in the antenna repair
 at global route, so it has no detailed route, GDS or sign-off run. It was made on

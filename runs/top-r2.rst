@@ -1,6 +1,8 @@
 top-r2: the top again from placement, with scan_en and test_mode buffered
 =========================================================================
 
+Release: none; a development run before release 1.0.
+
 top-r2 is top-r1 with the fix to the held pin nets: only a net whose single load is its
 port buffer is held, so ``scan_en`` and ``test_mode``, which ``buffer_ports`` skips under
 case analysis, get their fanout buffered again. It was made on the flow of commit

@@ -1,6 +1,8 @@
 top-r3: the top routed, through ECO, GDS and its first full sign-off run
 ========================================================================
 
+Release: none; a development run before release 1.0.
+
 top-r3 reran the top from global routing on the flow of commit 9207729, with 12
 threads: the hold on the pin-to-port-buffer nets is lifted around antenna repair, and
 each net across a partition's edge gets a diode at the top before global routing (the

@@ -1,6 +1,8 @@
 top-r4: the top from its floorplan, with rows trimmed under the partitions
 ==========================================================================
 
+Release: none; a development run before release 1.0.
+
 top-r4 is the top from the floorplan on the flow of commit 6dbaff8 (rows trimmed
 under macros, targeted electrical ECO), with 12 threads for every stage: 45 minutes 26 seconds from floorplan to GDS.
 

@@ -1,6 +1,8 @@
 top-r5: a second ECO on top-r4's routed database, and the top's full sign-off run
 =================================================================================
 
+Release: none; a development run before release 1.0.
+
 top-r5 reran only the ECO and the final stages on top-r4's routed database, on the flow
 of commit c83d64e (the ECO that tries both readings of a pin name and relieves slow
 drivers), with 12 threads: 18 minutes.

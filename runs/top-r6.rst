@@ -1,6 +1,8 @@
 top-r6: the top from its floorplan with the abutting row trimmed; full sign-off
 ===============================================================================
 
+Release: none; a development run before release 1.0.
+
 top-r6 is the top from the floorplan on the flow of commit 6a56669 (rows trimmed
 under each macro taken 0.5 um larger above and below, the ECO of top-r5), with 12
 threads for every stage: 59 minutes 43 seconds from floorplan to GDS, on a machine
