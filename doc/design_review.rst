@@ -208,7 +208,19 @@ that test or run has been done.
      - medium
      - the second round repairs setup by sizing after its load buffers, as the first does, and is not skipped while setup misses on its extraction
      - sign-off's slack check at the top
-     - open: a trial of the round on attempt r4's first-round database, with its final stage, reads setup +0.155 ns in the flow's final report, and sign-off's run on it passes every check but the comparison with the committed record (excepted endpoints 13,028 against 13,024; setup +0.155 ns, hold +0.034 ns); no clean run yet
+     - closed by release run r5 (f749b86, top-r11): the first round left setup at -0.004 ns on the flow's extraction, the second round's sizing brought it to +0.080 ns, and sign-off's slack check passes at the top (setup +0.080 ns, hold +0.057 ns)
+   * - C15
+     - the partition's setup slack fell from +0.177 ns (release run r2, chan-r5) to +0.027 ns (attempt r3) and +0.013 ns (attempt r4), worst path in the capture packer (``u_pack.upper_1[1]`` to ``pack_point[2]``). Placement and clock tree were the same as in r2 (+0.094 ns after the tree in both); the 248 SRAM input diodes, fixed at their pins' x at global route, took 140 sites in the two rows under the capture buffer's halo that hold its read register, and the legalizer pushed the packer's write-data drivers and fanout buffers east: in r4's final database ten of the partition's worst twenty setup paths are packer paths whose cells moved 37 to 124 um from their places after the tree, against at most 22.6 um in r2's; launch and capture clock arrivals differ by under 0.03 ns
+     - medium
+     - the diodes are placed at the floorplan, before global placement, in the free sites nearest their pins (all 248 within 6.2 um), fixed, and joined to their pins' nets at global route; the placer and the repairs then work around them. Placed into free sites only after placement, 74 of them found none within 40 um
+     - the partition's slack in the release run
+     - closed by release run r5 (f749b86, chan-r8): partition sign-off setup +0.137 ns, now set by the reset input at its 4.0 ns budget (recovery); the worst register path +0.303 ns, the packer's worst +0.322 ns, its cells moved at most 75.6 um after the tree (``scripts/worst_paths.tcl``); flat timing at the top +0.080 ns
+   * - C16
+     - synthesis merged the four equal partition reset synchronizers into one (``g_chan_reset[0].u_reset``), so one register drove all four partitions' resets across the die, where the plan gives each partition its own; in attempt r4's flat timing every partition's recovery and removal path starts at that one register (slow corner: recovery +2.664 to +2.922 ns, removal +1.669 to +1.905 ns)
+     - low
+     - top synthesis keeps the synchronizers' registers apart (the RTL is unchanged), the floorplan fixes each pair beside the clock root on its partition's side, and the flat-timing check reads recovery and removal at each partition's flops in the functional mode at both corners (with partition 0's reset pin tied high in attempt r4's netlist it fails: no recovery path through ``u_chan0/rst_n``)
+     - the flat-timing check in the release run
+     - closed by release run r5 (f749b86, top-r11): eight synchronizer registers in the netlist, each partition's recovery and removal paths start at its own ``g_chan_reset[N].u_reset.stage2_reg``; recovery +2.305 to +2.880 ns and removal +1.884 to +2.340 ns at the slow corner, recovery +5.251 to +5.436 ns and removal +0.716 to +0.869 ns at the fast corner
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
@@ -246,6 +258,4 @@ Weaknesses found in this work and left open:
 
 - ``reg_ack`` can stay high for one ``reg_clk`` edge after ``reg_rst_n`` falls, against
   the interface notes, and the bench's monitor allows that edge.
-- Synthesis merges the four equal partition reset synchronizers into one
-  (``g_chan_reset[0].u_reset``) where the plan gives each partition its own.
 - Removal of the resets in shift mode is left to the tester and not simulated.

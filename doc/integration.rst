@@ -7,8 +7,9 @@ block runs on ``clk`` at 137 MHz and on the asynchronous register-port clock
 ``reg_clk``. Its function and port behaviour are in the interface document
 (*Ardmore-OFDR interface*), and its floorplan and clocking in the block plan
 (*Ardmore-OFDR block plan*). These notes give what the chip needs to place, power, clock,
-time and test the block. Figures name the run that made them: release run r2 (commit
-afd4214, runs top-r8 and chan-r5), from whose databases the views were made.
+time and test the block. They describe release 1.1. Figures name the run that made
+them: release run r5 (build commit f749b86, runs top-r11 and chan-r8), from whose
+databases the views were made.
 
 Pins
 ----
@@ -54,7 +55,7 @@ north to south in the order below. Buses run from bit 0 upward.
 The south pins share the 39.84 um channel between the two southern partitions. They
 alternate between Metal2 and Metal4 at 0.96 um per layer pair, starting next to ``clk``
 and spreading to both sides, so a Metal2 pin and a Metal4 pin can sit at the same x.
-The pin coordinates above are those of top-r8's final database.
+The pin coordinates above are those of top-r11's final database (the same as release 1.0's top-r8).
 
 The partition's pins all sit on its south edge in its own frame, at a 2.4 um pitch on
 Metal2, going west from 12 um off its south-east corner: ``ctl_abort``, ``ctl_arm``,
@@ -74,43 +75,43 @@ mean below. The block's own latency is in its timing models already, and it must
 added again as a latency of the ``clk`` pin.
 
 The figures come from the clock report (``scripts/clock_report``, committed as
-``runs/clock_report.txt``) on release run r2, top-r8 with chan-r5, at the slow corner
+``runs/clock_report.txt``) on release run r5, top-r11 with chan-r8, at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with sign-off's parasitics and
 without OCV derates. Like sign-off, the report drives the ``clk`` pin with the
-constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.183 ns slow,
-0.074 ns fast, at the first loads of the pin) and the effect of its slew.
+constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.167 ns slow,
+0.067 ns fast, at the first loads of the pin) and the effect of its slew.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion (ns), clock report, top-r8 with chan-r5
+   * - ``clk`` insertion (ns), clock report, top-r11 with chan-r8
      - slow
      - fast
    * - mean at the top's registers (the port budgets' reference)
-     - 4.682
+     - 4.674
      - 2.028
    * - mean at every flop and SRAM clock pin, both levels
-     - 4.696
-     - 2.014
+     - 4.677
+     - 2.012
    * - earliest to latest sink, both levels
-     - 4.526 to 5.009
-     - 1.934 to 2.219
+     - 4.476 to 5.029
+     - 1.927 to 2.240
    * - skew across both levels
-     - 0.483
-     - 0.285
+     - 0.554
+     - 0.313
    * - partition clock pins ``u_chan0/clk`` to ``u_chan3/clk``
-     - 3.416 to 3.430
-     - 1.437 to 1.442
+     - 3.385 to 3.403
+     - 1.430 to 1.435
 
 The specification's limits are 5.1 ns to every flop and SRAM clock pin and 0.7 ns of
 skew across both levels, judged at the slow corner, and the plan aims the mean at 4.8 ns;
-the block plan (Clocks and resets) says why the mean stops 0.104 ns short of it.
+the mean stops 0.123 ns short of it (the release notes in the README say why).
 The partition clock pin figures are estimates, because the top is timed with the
 partition's Liberty view as the load of each pin. ``reg_clk`` reaches its 82 flops at
-0.435 to 0.449 ns (slow) and 0.186 to 0.199 ns (fast), on the same run.
+0.439 to 0.465 ns (slow) and 0.186 to 0.206 ns (fast), on the same run.
 
 The top's timing models count from an ideal edge at the pin instead, and give about
-0.25 ns less at the slow corner (4.435 ns against 4.682 ns at the top's flops) (the Views section has their figures). The latency that
+0.22 ns less at the slow corner (4.453 ns against 4.674 ns at the top's flops) (the Views section has their figures). The latency that
 the neighbours must match is the model's figure plus the delay of the chip's own
 buffer at our ``clk`` pin, which the clock report stands in for with sg13g2_buf_4.
 
@@ -194,24 +195,24 @@ the top's TopMetal2 straps comes on top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition (chan-r5)
-     - top (top-r8)
+     - partition (chan-r8)
+     - top (top-r11)
      - sum
      - limit
    * - VDD
      - 0.04%
      - 0.08%
-     - 0.12%
+     - 0.11%
      - 3%
    * - VSS
-     - 0.04%
-     - 0.08%
-     - 0.12%
+     - 0.03%
+     - 0.06%
+     - 0.10%
      - 3%
 
-Sign-off of top-r8 gives 132.21 mW for the block at the typical corner under the
-testbench's sustained workload (each partition copy counted with the 25.08 mW of
-chan-r5's own run). The figure rests on activity from a simulation without cell delays,
+Sign-off of top-r11 gives 132.19 mW for the block at the typical corner under the
+testbench's sustained workload (each partition copy counted with the 25.14 mW of
+chan-r8's own run). The figure rests on activity from a simulation without cell delays,
 so glitch power is left out.
 
 Keep-outs and halos
@@ -242,7 +243,7 @@ Scan and test mode
 The block holds 20 scan chains of sg13g2_sdfrbp flops, each on a single clock and
 ordered by placement. Chains 4N to 4N+3 run through ``u_chanN``, 16 to 18 through the
 top's ``clk`` flops, and 19 through its ``reg_clk`` flops. The lengths below are those of
-the final databases of chan-r5 and top-r8, as ``scripts/scan_shift`` shifted them.
+the final databases of chan-r8 and top-r11, as ``scripts/scan_shift`` shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +256,7 @@ the final databases of chan-r5 and top-r8, as ``scripts/scan_shift`` shifted the
      - 639
    * - 16 to 18
      - ``clk``
-     - 2,106
+     - 2,108
    * - 19
      - ``reg_clk``
      - 82
@@ -265,7 +266,7 @@ test input and bypasses every reset synchronizer, so that ``rst_n`` and ``reg_rs
 reach the flops straight from the pins. ``scan_en`` selects the scan input of every
 flop. The tester holds ``test_mode`` high for the whole test, raises ``scan_en`` to
 shift at 25 MHz on both clocks, and holds both resets inactive while the chains shift.
-The longest chain takes 2,106 shift cycles, or 84.2 us at 40 ns. In functional use both
+The longest chain takes 2,108 shift cycles, or 84.3 us at 40 ns. In functional use both
 controls must be tied low. Sign-off times the ``func`` and ``shift`` modes only, so the
 capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a mode of its
 own.
@@ -277,7 +278,8 @@ Resets
 through two-flop synchronizers. Either can be asserted alone or both together, and the
 minimum low time is 100 ns for each. The
 release is synchronous, so ``clk`` must run for ``rst_n`` to end and ``reg_clk`` for
-``reg_rst_n``. The partitions leave reset two ``clk`` cycles after the top's own logic.
+``reg_rst_n``. The partitions leave reset two ``clk`` cycles after the top's own logic,
+each through a two-flop stage of its own next to the clock root.
 What each reset clears and keeps, and how the ports behave around it, is specified in
 the interface document (Resets).
 
@@ -325,7 +327,7 @@ partition pins in its own.
 Each timing model carries the level's own clock tree in its arcs from the clock pin,
 with the earliest and latest insertion at its registers as clock tree path arcs. The
 models leave out the ports' driving cell, so their latency starts at the clock pin
-itself. The partition's models, written from chan-r5 with sign-off's extraction, give
+itself. The partition's models, written from chan-r8 with sign-off's extraction, give
 these insertions from ``clk`` (ns):
 
 .. list-table::
@@ -337,22 +339,22 @@ these insertions from ``clk`` (ns):
      - latest
      - latest SRAM clock pin
    * - slow
-     - 1.091
-     - 1.238
-     - 1.522
-     - 1.443
+     - 1.086
+     - 1.239
+     - 1.501
+     - 1.497
    * - typ
-     - 0.715
-     - 0.810
-     - 1.041
-     - 0.976
+     - 0.711
+     - 0.812
+     - 1.023
+     - 1.018
    * - fast
-     - 0.508
-     - 0.575
-     - 0.769
-     - 0.714
+     - 0.505
+     - 0.577
+     - 0.752
+     - 0.748
 
-The top's models, written from top-r8 in the same way, give these insertions from
+The top's models, written from top-r11 in the same way, give these insertions from
 ``clk`` to its own flops, its SRAM clock pins and the partition clock pins (ns). The
 partitions' flops lie behind their clock pins and are inside the partition's models.
 
@@ -366,28 +368,28 @@ partitions' flops lie behind their clock pins and are inside the partition's mod
      - SRAM clock pins
      - partition clock pins
    * - slow
-     - 4.279
-     - 4.435
-     - 4.762
-     - 4.416 to 4.501
-     - 3.169 to 3.182
+     - 4.255
+     - 4.453
+     - 4.808
+     - 4.401 to 4.432
+     - 3.164 to 3.182
    * - typ
-     - 2.722
-     - 2.827
-     - 3.064
-     - 2.810 to 2.867
-     - 2.004 to 2.013
+     - 2.712
+     - 2.842
+     - 3.099
+     - 2.803 to 2.827
+     - 2.006 to 2.016
    * - fast
-     - 1.877
-     - 1.954
-     - 2.144
-     - 1.938 to 1.983
-     - 1.362 to 1.368
+     - 1.873
+     - 1.965
+     - 2.176
+     - 1.934 to 1.954
+     - 1.366 to 1.372
 
-``reg_clk`` reaches its flops at 0.362 to 0.377 ns (slow), 0.233 to 0.246 ns (typ) and
-0.162 to 0.175 ns (fast) in the same models. The partition and top figures come from
+``reg_clk`` reaches its flops at 0.357 to 0.382 ns (slow), 0.229 to 0.250 ns (typ) and
+0.158 to 0.179 ns (fast) in the same models. The partition and top figures come from
 the ``clock_insertion`` files that ``make views`` wrote beside the models from release
-run r2's databases.
+run r5's databases.
 
 What the views leave out
 ------------------------

@@ -8,6 +8,8 @@ hold at the fast corner). Runs up to top-p4 used 4 threads, later ones 8, and to
 judged before the clock tree. Area is standard-cell area without macros or fill. Runs named d
 are trials in a build folder of their own, whose hold column is the flow's final report
 at the slow corner; runs named a and r come from a clean checkout with 11 threads.
+Release 1.0 is chan-r5 with top-r8 (release run r2), release 1.1 is chan-r8 with
+top-r11 (release run r5); every other run belongs to no release.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +433,28 @@ at the slow corner; runs named a and r come from a clean checkout with 11 thread
      - 0.045
      - 0
      - not run
+   * - chan-r8
+     - ofdr_chan
+     - release run r5 (release 1.1), clean checkout of f749b86: SRAM input diodes at the floorplan in free sites
+     - full sign-off run: SIGNOFF PASS, 29 passed; ``--release`` PASS, 30 passed
+     - 57,975
+     - 426,591
+     - 0.137
+     - 0.0
+     - 0.052
+     - 0
+     - 0
+   * - top-r11
+     - ofdr_top
+     - release run r5 (release 1.1): one reset synchronizer per partition; second ECO round repairs setup by sizing
+     - full sign-off run: SIGNOFF PASS, 30 passed; ``--release`` PASS, 31 passed
+     - 102,852
+     - 918,589
+     - 0.080
+     - 0.0
+     - 0.057
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 

@@ -8,112 +8,135 @@ four records with a 1,024-point real FFT in four hardened channel partitions
 bin in the top (`ofdr_top`) and streams local retardance and PDL for 512 segments per
 sweep. The design holds 14 SRAMs.
 
-![Routed top ofdr_top, release run r2 (top-r8)](runs/images/top_route_r8.png)
+![Routed top ofdr_top, release run r5 (top-r11), release 1.1](runs/images/top_route_r11.png)
 
-Release 1.0 of the design is **signed off**; the flow changes made since are in the section after it, and have not yet had a clean signed-off run. Release run r2 (`make signoff NUM_THREADS=11` from a clean
-checkout of commit afd4214 with an empty build folder, 2 h 51 min,
-`runs/release-r2.rst`) built both levels to GDS and ended `SIGNOFF PASS ofdr_chan: 29
-passed` and `SIGNOFF PASS ofdr_top: 30 passed`, with all eight own checks passing.
-`runs/signoff.csv` is that run's `--record`. `signoff run --release` then passed at both
-levels on commit 5581d42, which adds that record and text in `doc/`, and `make views` built and checked
-every hand-off view of both levels from the run's databases.
+Release 1.1 of the design is **signed off**, as release 1.0 was before it. The
+repository carries its main branch only, so each release is named by the commit that
+its release run built and the commit that added that run's record.
+
+## Releases
+
+| release | build commit | record commit | `ofdr_chan` | `ofdr_top` | release run, date | what changed |
+|---|---|---|---|---|---|---|
+| 1.1 | f749b86 | d5c68a1 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r8) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r11) | r5, 2026-12-25 | a diode at every driven SRAM input, placed at the floorplan in free sites (design review C11, C15); trunk padding by the best chain of one or two cells (C12); a second ECO round that relieves loads and repairs setup by sizing (C13, C14); one reset synchronizer per partition (C16) |
+| 1.0 | afd4214 | 5581d42 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r5) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r8) | r2, 2026-12-24 | first release |
+
+A release run is `make signoff NUM_THREADS=11 SIGNOFF_SIDE_JOBS=4` in a fresh clone of
+the build commit with an empty build folder. Its `--record` rewrites
+`runs/signoff.csv`, which the record commit adds with the run's clock and idle-power
+reports; that commit changes no input of the flow. `signoff run --release` at both
+levels and `make views` then run in the same checkout on that run's databases. Release
+attempts a1, a2 and r1 (before 1.0) and r3 and r4 (before 1.1) failed and are no
+release; every run record in `runs/` says which release it belongs to.
+
+To rebuild a release, check out its build commit in a clone of this repository and run
+`make signoff` with the same thread count, for release 1.0:
+
+    git checkout afd4214
+    make signoff NUM_THREADS=11
+
+The flow repeats exactly at a fixed thread count (release run r2's figures equal
+release attempt a2's at 11 threads); another count gives another layout. `make signoff`
+of a build commit rewrites `runs/signoff.csv` in that checkout.
+
+## Targets (release 1.1, release run r5)
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, cycles per sweep | 20,480 | 20,480 | release r2, sign-off bench |
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r5 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | top-r8 |
-| partition setup / hold, extracted, slow / fast | >= 0 | +0.177 / +0.051 ns | chan-r5 |
-| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.205 / +0.037 ns | top-r8 |
-| flat timing, setup / hold, both modes | >= 0 | +0.182 / +0.033 ns | release r2, scripts/flat_timing |
-| clock insertion, latest sink | <= 5.1 ns | 5.009 ns (mean 4.696 ns, plan 4.8 ns) | release r2, `runs/clock_report.txt` |
-| clock skew across both levels | <= 0.7 ns | 0.483 ns | release r2, `runs/clock_report.txt` |
-| idle power | <= 15% of full load | 7.2% (11.666 mW against 163.083 mW, typical, estimate) | release r2, `runs/idle_power.txt` |
-| power at full load, typical corner | reported | 132.21 mW (activity without cell delays) | top-r8 |
-| hold buffers, IR sum, channels, scan shift, four-state | own checks | all pass (IR 0.12% per rail) | release r2 |
-| top mutants | >= 26 of 30 | 26 of 30 | top-r8 |
-| top placed WNS, ideal clocks | >= -0.37 ns | -0.392 ns, over the budget; later stages closed it | top-r8 |
+| sustained throughput, cycles per sweep | 20,480 | 20,480 | release r5, sign-off bench |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r8 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | top-r11 |
+| partition setup / hold, extracted, slow / fast | >= 0 | +0.137 / +0.052 ns | chan-r8 |
+| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.080 / +0.057 ns | top-r11 |
+| flat timing, setup / hold, both modes | >= 0 | +0.080 / +0.052 ns | release r5, scripts/flat_timing |
+| partition resets from their own synchronizers, recovery / removal, slow and fast | >= 0 | +2.305 / +0.716 ns at least | release r5, scripts/flat_timing |
+| clock insertion, latest sink | <= 5.1 ns | 5.029 ns (mean 4.677 ns, plan 4.8 ns) | release r5, `runs/clock_report.txt` |
+| clock skew across both levels | <= 0.7 ns | 0.554 ns | release r5, `runs/clock_report.txt` |
+| idle power | <= 15% of full load | 7.2% (11.657 mW against 163.029 mW, typical, estimate) | release r5, `runs/idle_power.txt` |
+| power at full load, typical corner | reported | 132.19 mW (activity without cell delays) | top-r11 |
+| hold buffers, IR sum, utilization, scan shift, four-state | own checks | all pass (IR 0.11% and 0.10% per rail) | release r5 |
+| top mutants | >= 26 of 30 | 26 of 30 | top-r11 |
+| top placed WNS, ideal clocks | >= -0.37 ns | -0.124 ns | top-r11 |
 | outline | goal | 1,099.20 x 948.78 um and 2,242.08 x 2,566.62 um | both levels |
+
+## Release 1.1
+
+Built from commit f749b86 by release run r5 (`runs/release-r5.rst`, 2 h 50 min); record
+commit d5c68a1.
+
+- `ofdr_chan`: `SIGNOFF PASS` (chan-r8) and `signoff run --release` PASS.
+- `ofdr_top`: `SIGNOFF PASS` (top-r11) and `signoff run --release` PASS (31 checks).
+- `make views` built every hand-off view of both levels from the run's databases, and
+  its check passed at both levels (23 of 23 items each).
+- Changes after release 1.0, each a case of the design review:
+  - C11: a diode at every SRAM input that logic drives; the stricter antenna deck flags
+    nothing on this run's GDS at either level;
+  - C12: trunk padding by the best chain of one or two cells after the leaf buffers;
+  - C13, C14: the second ECO round relieves loads on its own extraction, then repairs
+    setup by sizing (release attempts r3 and r4 failed on the loads and then on setup,
+    `runs/release-r3.rst`, `runs/release-r4.rst`);
+  - C15: the partition's setup margin, +0.013 ns in attempt r4, is back: the diodes,
+    fixed at global route in r4, had taken the capture read register's rows and pushed
+    the packer's cells up to 124 um; placed at the floorplan in free sites, they leave
+    the worst register path at +0.303 ns, and the partition's margin (+0.137 ns) is set
+    by its reset input's budget;
+  - C16: the four partition reset synchronizers are kept apart in synthesis and fixed
+    beside the clock root; recovery and removal at each partition's flops start at its
+    own synchronizer (flat timing, both corners).
+- The excepted-endpoint count is 13,036 against release 1.0's 13,024: the six
+  synchronizer registers that synthesis no longer merges, under the shift mode's two
+  reset-pin exceptions.
+- Open items, each with its figure:
+  - mean clock insertion 4.677 ns against the plan's 4.8 ns (0.123 ns short, band
+    0.1 ns; 1.0 gave 4.696 ns): the padding found only one cell within its 5.04 ns
+    bound on the latest sink; every sink is within 5.1 ns (latest 5.029 ns);
+  - the residual retardance bias of S1 with a tapered window (a fibre without
+    birefringence reads a median of about 850 codes);
+  - the weaknesses at the end of the design review (`reg_ack` one edge after
+    `reg_rst_n`, shift-mode reset removal not simulated, five surviving mutants worked
+    through from the RTL).
 
 ## Release 1.0
 
-Tag `v1.0`. The release was built from commit afd4214; the commits after it up to the
-tag change only `runs/`, `doc/` and this file (`git diff --stat afd4214 v1.0`).
+Built from commit afd4214 by release run r2 (`runs/release-r2.rst`, 2 h 51 min); record
+commit 5581d42; the commits after afd4214 up to 02ee3ba change only `runs/`, `doc/` and
+this file. Rebuild it with `git checkout afd4214` and `make signoff NUM_THREADS=11`.
 
-- `ofdr_chan`: `SIGNOFF PASS` (chan-r5) and `signoff run --release` PASS.
-- `ofdr_top`: `SIGNOFF PASS` (top-r8) and `signoff run --release` PASS.
-- Targets met: every row of the table above except the top's placement budget and the
-  plan's aim for the mean clock insertion, which are the project's own and not the
-  specification's limits.
-- Open items, each with its figure:
-  - mean clock insertion 4.696 ns against the plan's 4.8 ns (0.104 ns short, band
-    0.1 ns); every sink within 5.1 ns (the plan states why); the flow after 1.0 reaches
-    4.758 ns, not yet signed off;
-  - top placement WNS -0.392 ns against its -0.37 ns budget;
-  - the residual retardance bias of S1 with a tapered window (a fibre without
-    birefringence reads a median of about 850 codes);
-  - the stricter antenna deck flags one net per partition copy at a ratio of 260
-    against 200 (release run r1's GDS); sign-off's antenna check passes it; the flow
-    after 1.0 gives every driven SRAM input a diode, and the deck then flags nothing;
-  - the weaknesses at the end of the design review (`reg_ack` one edge after
-    `reg_rst_n`, merged partition reset synchronizers, shift-mode reset removal not
-    simulated, five surviving mutants worked through from the RTL).
-
-## After release 1.0
-
-The flow changed after the tag (design review C11 to C14), and no clean run of the
-current commit has been signed off yet:
-
-- a diode at every SRAM input that logic drives, at both levels (C11): the stricter
-  antenna deck now flags nothing on the GDS of release attempts r3 and r4 at either
-  level;
-- trunk padding by the best chain of one or two cells after the leaf buffers (C12):
-  mean clock insertion 4.778 ns in attempt r3 and 4.758 ns in attempt r4 (plan 4.8 ns),
-  latest sink 5.051 and 5.063 ns (limit 5.1 ns);
-- the second ECO round relieves loads on its own extraction (C13), and then repairs
-  setup by sizing (C14).
-
-Release attempt r3 (d979a8b, `runs/release-r3.rst`) passed at the partition and failed
-the top's capacitance check on two rerouted output nets (335 and 316 fF against 300 fF).
-Release attempt r4 (ac676ae, `runs/release-r4.rst`, a clean `make signoff
-NUM_THREADS=11`) passed at the partition (setup +0.013 ns) and at the top's electrical
-check, and missed the top's setup by 0.010 ns on one register-port path, which the
-second round's load buffers and reroutes had slowed. The setup repair of C14 was tried
-on that run's first-round database: sign-off's slack and electrical checks then pass
-(setup +0.155 ns, hold +0.034 ns; every other check passed but the comparison with the
-committed record, excepted endpoints 13,028 against 13,024; not a clean run); the change has not yet had a clean run. Release
-1.0 and its views stay the signed-off hand-off set; `runs/signoff.csv` is still release
-run r2's record.
+- `ofdr_chan`: `SIGNOFF PASS` (chan-r5: setup +0.177 ns, hold +0.051 ns) and
+  `signoff run --release` PASS.
+- `ofdr_top`: `SIGNOFF PASS` (top-r8: setup +0.205 ns, hold +0.037 ns) and
+  `signoff run --release` PASS; flat timing +0.182 / +0.033 ns.
+- Clock: latest sink 5.009 ns, skew 0.483 ns, mean 4.696 ns; idle power 7.2%; top
+  mutants 26 of 30.
+- Open items at 1.0, each with its figure: mean clock insertion 4.696 ns against 4.8 ns;
+  top placement WNS -0.392 ns against its -0.37 ns budget; the S1 bias; the stricter
+  antenna deck's flag inside bank 0's SRAM (ratio 260 against 200, release run r1's
+  GDS; sign-off's antenna check passes it); merged partition reset synchronizers; the
+  other weaknesses of the design review. Release 1.1 closes the placement budget, the
+  antenna flag and the merged synchronizers.
 
 ## Status
 
-Closed (each in `doc/design_review.rst`, cases C1 to C13):
+Closed (each in `doc/design_review.rst`, cases C1 to C16):
 - Top mutants at 26 of 30: resets checked with stopped clocks, and each reset stepped
   through every clock period of a register write and read.
 - Synthesis, repair, sign-off and the own scripts read one cell Liberty, the platform's.
 - Each partition input's gates get a diode, and the partition's abstract carries pin
-  antenna data.
+  antenna data; every SRAM input that logic drives gets a diode at the floorplan.
 - Clock trunk padded on routed parasitics; the partition's latency is counted from its
   clock root; the flow's fast parasitics use the 0.88 factor.
-- A second ECO round repairs hold on a new extraction (the first release attempt,
-  `runs/release-a1.rst`, missed hold by 0.098 ns in the partition).
-- Both ECO rounds buffer SRAM inputs beyond 90% of the SRAM's slew limit (release run
-  r1 failed on one at 0.653 ns against 0.5952 ns; release attempt a2 then failed only on
-  the stale pending row, `runs/release-a2.rst`).
+- Two ECO rounds: the second repairs hold on a new extraction, relieves loads and
+  repairs setup by sizing; both buffer SRAM inputs beyond 90% of the SRAM's slew limit.
 - The idle-power check reads only what OpenSTA's VCD reader parses, and writes a
   report; the clock report covers both corners and writes a report.
 - The top's timing exceptions are named by endpoint group (`runs/exceptions.rst`).
-- After release 1.0: a diode at every SRAM input that logic drives (the stricter antenna
-  deck's flag inside bank 0's SRAM), trunk padding by the best chain of one or two
-  cells after the leaf buffers (the mean clock insertion), and a second ECO round that
-  relieves loads on its own extraction (release attempt r3's two output nets).
+- One reset synchronizer per partition; the flat-timing check reads recovery and
+  removal at each partition's flops.
 - `make views` writes the hand-off views (GDS, LEF with pin antenna data, Liberty at
   three corners, netlists, SPEF, SDC) and checks them; `doc/integration.rst` holds the
-  integration notes with release run r2's figures.
+  integration notes with release run r5's figures.
 
-Open: the items of the release section above, less the two that the flow now addresses,
-and a clean signed-off run of the current flow (section after release 1.0).
-`signoff/pending` is empty.
+Open: the items of release 1.1 above. `signoff/pending` is empty.
 
 ## Use
 
