@@ -176,3 +176,7 @@ final databases and sign-off's extraction. Excerpt of the views check
    pass  SDC func slow equals the constraints that sign-off timed (543 lines)
 
 The models' clock insertion figures are in the integration notes (Views).
+
+The test command, ``.ci/run`` (``make ci``, 4 threads), passed from a fresh clone of
+5b708c8 with an empty build folder and an empty HOME: 12 passed, 0 failed, in 14 min
+48 s.

@@ -76,8 +76,9 @@ commit d5c68a1.
     setup by sizing (release attempts r3 and r4 failed on the loads and then on setup,
     `runs/release-r3.rst`, `runs/release-r4.rst`);
   - C15: the partition's setup margin, +0.013 ns in attempt r4, is back: the diodes,
-    fixed at global route in r4, had taken the capture read register's rows and pushed
-    the packer's cells up to 124 um; placed at the floorplan in free sites, they leave
+    fixed at global route in r4, had taken the capture read register's rows, and the
+    packer's cells on its worst paths ended 37 to 124 um from their places after the
+    clock tree (22.6 um at most in 1.0); placed at the floorplan in free sites, they leave
     the worst register path at +0.303 ns, and the partition's margin (+0.137 ns) is set
     by its reset input's budget;
   - C16: the four partition reset synchronizers are kept apart in synthesis and fixed
