@@ -78,6 +78,34 @@ the capture packer's worst +0.322 ns (``u_ctrl.record_complete`` to ``pack_point
 against +0.013 ns in attempt r4 (design review C15). The top's worst path is in
 ``u_sweep_ctrl`` (``l_error[1]`` to ``lat_valid[3]``, +0.080 ns).
 
+Partition margin (design review C15): the partition's six worst register paths on
+sign-off's slow extraction, from ``scripts/worst_paths.tcl`` (slack, path, and the
+largest move of a data cell on the path between the clock-tree database and the final
+one), in release run r2 (chan-r5), attempt r4 (chan-r7) and this run (chan-r8). Launch
+and capture flops' output arrivals differ by under 0.03 ns between the runs on the
+packer paths.
+
+::
+
+   chan-r5 (r2)   +0.182  u_pack.upper_1[1] -> pack_point[0]                       22.6 um
+                  +0.251  u_pack.upper_1[1] -> pack_point[2]                       22.6 um
+                  +0.259  u_pack.upper_1[1] -> pack_point[1]                       22.6 um
+                  +0.291  u_interp.g_lookup[3].coef_1[8] -> u_interp.lower_2[85]    0.0 um
+   chan-r7 (r4)   +0.013  u_pack.upper_1[1] -> pack_point[2]                      124.2 um
+                  +0.133  u_pack.upper_1[1] -> pack_point[6]                      105.2 um
+                  +0.164  u_pack.upper_1[1] -> pack_point[3]                      105.2 um
+                  +0.216  u_fft.operand_b[17] -> u_fft.u_butterfly.real_first_1[15]  5.2 um
+   chan-r8 (r5)   +0.303  u_fft.operand_a[16] -> u_fft.u_butterfly.real_first_1[15]  3.8 um
+                  +0.322  u_ctrl.record_complete -> pack_point[7]                  75.6 um
+                  +0.356  u_pack.upper_1[1] -> pack_point[3]                       39.8 um
+                  +0.358  u_bank0.u_macro/A_DOUT[12] -> u_bin.bank0_data[12]        0.0 um
+
+In attempt r4, ten of the twenty worst paths were packer paths whose cells had moved
+37 to 124 um; the move came at global route, where the diodes were fixed and the logic
+legalized around them (``fanout122`` from 675 to 754 um in x, ``_42207_`` from 663 to
+750 um). In this run the packer's cells move at most 75.6 um, in the repairs after the
+tree, and its paths keep 0.32 ns or more.
+
 Flow stages (flow's own reports, slow corner):
 
 ::
