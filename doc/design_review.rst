@@ -221,6 +221,12 @@ that test or run has been done.
      - top synthesis keeps the synchronizers' registers apart (the RTL is unchanged), the floorplan fixes each pair beside the clock root on its partition's side, and the flat-timing check reads recovery and removal at each partition's flops in the functional mode at both corners (with partition 0's reset pin tied high in attempt r4's netlist it fails: no recovery path through ``u_chan0/rst_n``)
      - the flat-timing check in the release run
      - closed by release run r5 (f749b86, top-r11): eight synchronizer registers in the netlist, each partition's recovery and removal paths start at its own ``g_chan_reset[N].u_reset.stage2_reg``; recovery +2.305 to +2.880 ns and removal +1.884 to +2.340 ns at the slow corner, recovery +5.251 to +5.436 ns and removal +0.716 to +0.869 ns at the fast corner
+   * - C17
+     - ``reg_ack`` is cleared only through the core reset's ``reg_clk`` synchronizer, so when ``reg_rst_n`` falls with ``reg_ack`` high, ``reg_ack`` stays high until the next ``reg_clk`` edge, and for as long as ``reg_clk`` is stopped, where the interface notes require it low while either reset is low; the bench's monitor allowed that edge. With the strict monitor, release 1.1's RTL fails runs ``test=reg_reset`` (seeds 1 and 2) and ``test=both_resets`` (seeds 3 and 4) with ``reg_ack 1 just after reg_rst_n fell``, and so do its synthesized and final netlists in sign-off's gate simulation
+     - medium
+     - ECO 1 on release 1.1's routed top: ``reg_ack`` is cleared by the AND of both ``reg_clk`` port resets, one new gate beside the register; the bench patch checks ``reg_ack`` 0.5 ns after either reset falls and on every change while a reset is low, and resets each of the three ways with a read acknowledged, with ``reg_clk`` running and stopped
+     - sign-off of ``ofdr_top_eco1`` (bench, gatesim, equiv) and its faults ``eco1_without_fix`` (RTL patch left out: bench fails) and ``eco1_release_1_1_netlist`` (1.1's netlist: gatesim fails)
+     - open until the release run of 1.2
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a

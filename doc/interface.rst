@@ -280,12 +280,12 @@ Resets
      - keeps
    * - ``rst_n``
      - 100 ns
-     - sweep, pipelines, partitions, stream (``res_valid`` low), core side of the register port, the register file (reset values), the ``reg_clk``-side acknowledge synchronizer and ``reg_ack``
+     - sweep, pipelines, partitions, stream (``res_valid`` low), core side of the register port, the register file (reset values), the ``reg_clk``-side acknowledge synchronizer, ``reg_ack`` and ``reg_rdata``
      - SRAM contents (a spectrum or window table is trusted only after it is written again), the ``reg_clk``-side request flag and payload
    * - ``reg_rst_n``
      - 100 ns
-     - the ``reg_clk``-side request flag
-     - everything else, including the payload registers
+     - the ``reg_clk``-side request flag and ``reg_ack``
+     - everything else, including the payload registers and ``reg_rdata``
 
 Both resets assert at once and release through two-flop synchronizers. The partitions'
 core reset passes a second two-flop stage next to the clock root, so the partitions

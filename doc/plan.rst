@@ -567,6 +567,72 @@ area. At the top, the arm is 661.50 um instead of the plan's 320 um. With a 320 
 the die would have been 2,242.08 x 2,225.12 um, so the top's own logic makes the die
 15% larger.
 
+ECO 1: register-port reset
+--------------------------
+
+Release 1.1 clears ``reg_ack`` only through the core reset's ``reg_clk`` synchronizer
+(``u_reg_port.u_ack_reset``). When ``reg_rst_n`` falls with ``reg_ack`` high, the
+acknowledge stays high until the next ``reg_clk`` edge, and for as long as ``reg_clk``
+is stopped, where the interface notes require it low while either reset is low. Chip
+integration holds the 1.1 database, so the fix goes in as a functional ECO on 1.1's
+routed top. The 1.1 RTL, bench and flow scripts stay as they are, and ``make`` still
+builds 1.1's databases from them. The RTL and bench changes are patches in ``eco/`` that
+the build applies to a copy of the sources.
+
+The change
+  ``reg_ack`` gets an asynchronous clear of its own, the AND of the two ``reg_clk``
+  resets of the port (``reg_side_core_rst_n`` from ``rst_n`` and ``request_rst_n`` from
+  ``reg_rst_n``). Each is asserted at once by its pin and released on ``reg_clk`` by its
+  synchronizer, so the AND is too. In test mode both follow their pins, as before.
+  ``reg_rdata`` keeps the core reset alone. Synthesis of the patched copy maps the
+  change to one two-input AND gate whose inputs are existing nets. Every other register
+  keeps its cone, which the equivalence check confirms.
+
+Where its cells go
+  The design has no spare cells, so the gate is a new cell in the base layers and the
+  ECO changes every layer. The gate takes the run of fill cells nearest the ``reg_ack``
+  register that is wide enough for it, with every existing cell locked. Its inputs join
+  the request reset net at its root and the core reset net at the buffer-tree branch
+  that already reached ``reg_ack``, so that the new wires stay short.
+
+What stays frozen
+  Ports, pin shapes and pin order, die and core outline, the clock tree, the four
+  partitions and the scan chains, and the place of every cell that is not fill. Only the
+  nets whose pins change are routed again. The netlist changes by the gate and one
+  register's reset pin, and the base layers by the gate and the fill it replaces.
+
+The ECO's own targets follow from the change. Sign-off's frozen check counts logic
+cells and wires against 1.1's database; fill cells are not counted there, and the ECO
+stage's log names those it replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - 1
+     - the patched netlist's cone is one two-input AND gate
+   * - cells removed, resized or moved
+     - 0
+     - every existing cell is locked
+   * - nets rerouted
+     - 3
+     - the request reset net, the core reset branch that loses ``reg_ack``, and the gate's output
+   * - fill cells replaced
+     - at most 5
+     - the gate is five sites wide, and a fill cell is at least one site wide
+   * - timing, power, clock
+     - release 1.1's limits
+     - the ECO configuration includes the same limits; the reset path of ``reg_ack`` runs at ``reg_clk``'s 50 ns period
+
+The router reads 1.1's clock wires beside the rails as breaking the clock tree's
+double-spacing rule, although the kit's rules hold there, and in a first trial it
+rerouted 15 nets far from the change, nine of them clock nets. The ECO stage therefore
+lifts the clock nets' non-default rules while it routes and puts each clock wire back
+as it was, with its rule, before it writes the database.
+
 Verification
 ------------
 

@@ -19,9 +19,15 @@ FINAL_TOP_ODB  ?= $(CHECK_TOP_DIR)/final.odb
 # Sign-off's netlists and parasitics; {corner} is the corner's name in sign-off's files
 # (slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C).
 FINAL_CHAN_NETLIST ?= $(SIGNOFF_OUT)/ofdr_chan/layout/final.v
-FINAL_TOP_NETLIST  ?= $(SIGNOFF_OUT)/ofdr_top/layout/final.v
+TOP_SIGNOFF        ?= ofdr_top
+FINAL_TOP_NETLIST  ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/layout/final.v
 FINAL_CHAN_SPEF    ?= $(SIGNOFF_OUT)/ofdr_chan/parasitics/{corner}.spef
-FINAL_TOP_SPEF     ?= $(SIGNOFF_OUT)/ofdr_top/parasitics/{corner}.spef
+FINAL_TOP_SPEF     ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/{corner}.spef
+
+# The RTL and bench that the simulations read, and where the reports go.
+export SOURCE_DIR ?= .
+CLOCK_REPORT ?= runs/clock_report.txt
+POWER_REPORT ?= runs/idle_power.txt
 
 OWN_CHECKS := fourstate scan utilization hold-buffers clocks flat-timing idle-power ir
 
@@ -58,15 +64,15 @@ check-hold-buffers:
 REPORT_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
 check-clocks:
-	scripts/clock_report --report runs/clock_report.txt --run '$(REPORT_RUN)' $(FINAL_TOP_ODB) $(FINAL_CHAN_ODB) \
+	scripts/clock_report --report $(CLOCK_REPORT) --run '$(REPORT_RUN)' $(FINAL_TOP_ODB) $(FINAL_CHAN_ODB) \
 		$(subst {corner},slow_1p08V_125C,$(FINAL_TOP_SPEF)) $(subst {corner},slow_1p08V_125C,$(FINAL_CHAN_SPEF))
 
 check-flat-timing:
 	scripts/flat_timing $(FINAL_TOP_NETLIST) '$(FINAL_TOP_SPEF)' $(FINAL_CHAN_NETLIST) '$(FINAL_CHAN_SPEF)'
 
 check-idle-power:
-	scripts/idle_power --report runs/idle_power.txt $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
+	scripts/idle_power --report $(POWER_REPORT) $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
 		$(subst {corner},typ_1p20V_25C,$(FINAL_TOP_SPEF)) $(subst {corner},typ_1p20V_25C,$(FINAL_CHAN_SPEF))
 
 check-ir:
-	scripts/ir_sum $(SIGNOFF_OUT)/ofdr_chan/report.json $(SIGNOFF_OUT)/ofdr_top/report.json
+	scripts/ir_sum $(SIGNOFF_OUT)/ofdr_chan/report.json $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/report.json

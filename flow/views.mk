@@ -15,7 +15,11 @@ signoff_corner.slow := slow_1p08V_125C
 signoff_corner.typ := typ_1p20V_25C
 signoff_corner.fast := fast_1p32V_m40C
 
-signoff_spef = $(VIEW_SIGNOFF_DIR)/ofdr_$(1)/parasitics/$(signoff_corner.$(2)).spef
+# The sign-off run whose extraction and figures each level's views rest on.
+signoff_name.chan := ofdr_chan
+signoff_name.top := ofdr_top_eco1
+
+signoff_spef = $(VIEW_SIGNOFF_DIR)/$(signoff_name.$(1))/parasitics/$(signoff_corner.$(2)).spef
 
 views: views-chan views-top
 
@@ -38,7 +42,7 @@ views-$(1)-check: $(VIEWS_DIR)/ofdr_$(1)/check.rpt
 # Every view starts from files that the level's sign-off run read, unchanged since. Their
 # hashes are compared on every run, and the list is rewritten, so that the views are
 # made again, only when a hash changes. A missing file fails here.
-$(VIEWS_DIR)/ofdr_$(1)/signoff_inputs.txt: $(VIEW_SIGNOFF_DIR)/ofdr_$(1)/report.json scripts/views_inputs.tcl FORCE
+$(VIEWS_DIR)/ofdr_$(1)/signoff_inputs.txt: $(VIEW_SIGNOFF_DIR)/$(signoff_name.$(1))/report.json scripts/views_inputs.tcl FORCE
 	@mkdir -p $$(@D)
 	@tclsh scripts/views_inputs.tcl $$< $$@ $(2)/final.odb $(2)/final.gds \
 		$(foreach mode,$(VIEW_MODES),constraints/ofdr_$(1)_$(mode).sdc) $(3) -- $(4)
@@ -58,7 +62,7 @@ $(VIEWS_DIR)/ofdr_$(1)/check.rpt: $(foreach view,gds lef v pg.v $(foreach corner
 		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ofdr_$(1)/link.$(mode).$(corner).log)) \
 		scripts/views_check.tcl
 	tclsh scripts/views_check.tcl ofdr_$(1) $(VIEWS_DIR)/ofdr_$(1) '$(VIEW_CORNERS)' '$(VIEW_MODES)' \
-		$(VIEW_SIGNOFF_DIR)/ofdr_$(1)/timing $$@
+		$(VIEW_SIGNOFF_DIR)/$(signoff_name.$(1))/timing $$@
 
 $(VIEWS_DIR)/ofdr_$(1)/README.txt: $(VIEWS_DIR)/ofdr_$(1)/check.rpt \
 		$(foreach file,ports $(VIEW_MODES),$(VIEWS_DIR)/ofdr_$(1)/sdc/ofdr_$(1)_$(file).sdc) \
@@ -118,17 +122,18 @@ $(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef: $(VIEWS_DIR)/ofdr_chan/signoff_inputs.txt 
 		FLOW_LEF=$(CHAN_DIR)/ofdr_chan.lef $(CHAN_STAGE_ENV))
 
 # TOP
-# The top was built and signed off with the partition's flow views, and its models and
-# constraints are written with them. Its abstract counts the gates behind the partition
-# pins from the partition's hand-off abstract, and its netlist and constraints are read
-# back onto the partition's hand-off views.
+# The top is handed off as the ECO left it. It was built and signed off with the
+# partition's flow views, and its models and constraints are written with them. Its
+# abstract counts the gates behind the partition pins from the partition's hand-off
+# abstract, and its netlist and constraints are read back onto the partition's hand-off
+# views.
 
-top_VIEW_ENV = $(TOP_STAGE_ENV)
+top_VIEW_ENV = BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_DIR)/synth.v PARTITION_DIR=$(CHAN_DIR)
 top_handoff_views = $(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef $(VIEWS_DIR)/ofdr_chan/ofdr_chan.$(1).lib
 
-$(call view_rules,top,$(TOP_DIR),$(CHAN_DIR)/ofdr_chan.lef $(CHAN_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(CHAN_DIR)/ofdr_chan.$(corner).lib),)
+$(call view_rules,top,$(ECO1_DIR),$(CHAN_DIR)/ofdr_chan.lef $(CHAN_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(CHAN_DIR)/ofdr_chan.$(corner).lib),)
 
 $(VIEWS_DIR)/ofdr_top/ofdr_top.lef: $(VIEWS_DIR)/ofdr_top/signoff_inputs.txt $(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef \
 		flow/views_lef.tcl $(wildcard flow/lef_antenna.tcl)
 	$(call run_stage,flow/views_lef.tcl,$(VIEWS_DIR)/ofdr_top/lef,LEVEL=top VIEW_LEF=$@ \
-		ANTENNA_LEFS=$(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef $(TOP_STAGE_ENV))
+		ANTENNA_LEFS=$(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef $(top_VIEW_ENV))
