@@ -32,3 +32,20 @@ ofdr_top,setup_slack_ns,0.079813
 ofdr_top,synth_cells,44392
 ofdr_top,timed_endpoints,39318
 ofdr_top,wire_length_um,2.52639e+06
+ofdr_top_eco1,bench_cycles,88747
+ofdr_top_eco1,bench_idle_end_ns,497677
+ofdr_top_eco1,bench_idle_start_ns,351677
+ofdr_top_eco1,bench_sweep_cycles,20480
+ofdr_top_eco1,cell_area_um2,918598
+ofdr_top_eco1,core_area_um2,5.72779e+06
+ofdr_top_eco1,die_area_um2,5.75457e+06
+ofdr_top_eco1,excepted_endpoints,13036
+ofdr_top_eco1,exceptions,12
+ofdr_top_eco1,hold_slack_ns,0.057152
+ofdr_top_eco1,max_delays_ns,22.3
+ofdr_top_eco1,period_ns,7.3
+ofdr_top_eco1,power_mw,132.19
+ofdr_top_eco1,setup_slack_ns,0.079813
+ofdr_top_eco1,synth_cells,44550
+ofdr_top_eco1,timed_endpoints,39318
+ofdr_top_eco1,wire_length_um,2.52651e+06
