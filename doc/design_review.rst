@@ -226,7 +226,7 @@ that test or run has been done.
      - medium
      - ECO 1 on release 1.1's routed top: ``reg_ack`` is cleared by the AND of both ``reg_clk`` port resets, one new gate beside the register; the bench patch checks ``reg_ack`` 0.5 ns after either reset falls and on every change while a reset is low, and resets each of the three ways with a read acknowledged, with ``reg_clk`` running and stopped
      - sign-off of ``ofdr_top_eco1`` (bench, gatesim, equiv) and its faults ``eco1_without_fix`` (RTL patch left out: bench fails) and ``eco1_release_1_1_netlist`` (1.1's netlist: gatesim fails)
-     - open until the release run of 1.2
+     - closed in release 1.2: in release run r6 (eco1-r1) the strict bench and gate simulation pass on the ECO, equiv proves the patched RTL's netlist against the ECO's, and both faults are caught (``reg_ack 1 just after reg_rst_n fell``)
 
 The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
 neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
@@ -240,7 +240,9 @@ check. The partition's final netlist passes the bench in sign-off's gate simulat
 (chan-r3); no gate-level run of the top has been made.
 
 Of the top's mutants, four survive the release run's draw (16, 17, 19 and 23) and were
-worked through from the RTL. Mutant 16 removes the reset of ``u_chan2.arm_q``, which
+worked through from the RTL; release run r6's draw on the ECO's copy of the RTL leaves
+the same four mutations (the last numbered 24 there).
+Mutant 16 removes the reset of ``u_chan2.arm_q``, which
 still takes 0 on the first partition clock edge, since every clock gate is open in reset
 and the partition leaves reset four or more ``clk`` edges after ``rst_n``. Mutant 17
 holds a feed gate's test input at 1, so partition 0's clock runs between sweeps; only
@@ -262,6 +264,12 @@ reasoning from the RTL, not a proof of equivalence.
 
 Weaknesses found in this work and left open:
 
-- ``reg_ack`` can stay high for one ``reg_clk`` edge after ``reg_rst_n`` falls, against
-  the interface notes, and the bench's monitor allows that edge.
 - Removal of the resets in shift mode is left to the tester and not simulated.
+- The strict register-port monitor of ECO 1 shows release 1.1's defect only in the tests
+  that apply ``reg_rst_n`` with ``reg_ack`` high, since the core reset alone already
+  cleared ``reg_ack`` at once in 1.1 through its synchronizer's asynchronous clear. The
+  monitor checks ``reg_ack`` 0.5 ns after a reset falls in simulation without cell
+  delays; the gate's delay in the layout is left to timing (in release run r6 the
+  clear of ``reg_ack`` has +0.343 ns of removal slack at the fast corner and +47.6 ns of
+  recovery slack at the slow one). On 1.1's RTL the two-reset test reaches the bench's limit
+  of ten errors before its new step, so that step was not seen to fail on 1.1.

@@ -7,9 +7,14 @@ block runs on ``clk`` at 137 MHz and on the asynchronous register-port clock
 ``reg_clk``. Its function and port behaviour are in the interface document
 (*Ardmore-OFDR interface*), and its floorplan and clocking in the block plan
 (*Ardmore-OFDR block plan*). These notes give what the chip needs to place, power, clock,
-time and test the block. They describe release 1.1. Figures name the run that made
-them: release run r5 (build commit f749b86, runs top-r11 and chan-r8), from whose
-databases the views were made.
+time and test the block. They describe release 1.2, which is release 1.1's routed top
+with ECO 1 (the register port's ``reg_ack`` cleared by either reset; block plan, section
+ECO 1). ECO 1 adds one cell and reroutes three nets, and keeps the pins, outline, clock
+tree, partitions and every other cell and wire of 1.1. Figures name the run that made
+them: release run r6 (build commit 4c23527, runs chan-r9, top-r12 and eco1-r1),
+which rebuilt 1.1's databases with its figures and then applied the ECO; the top's
+views were made from the ECO's database, the partition's from chan-r9's. Where a
+figure below names release run r5 (chan-r8, top-r11), release run r6 reproduced it.
 
 Pins
 ----
@@ -55,7 +60,8 @@ north to south in the order below. Buses run from bit 0 upward.
 The south pins share the 39.84 um channel between the two southern partitions. They
 alternate between Metal2 and Metal4 at 0.96 um per layer pair, starting next to ``clk``
 and spreading to both sides, so a Metal2 pin and a Metal4 pin can sit at the same x.
-The pin coordinates above are those of top-r11's final database (the same as release 1.0's top-r8).
+The pin coordinates above are those of top-r11's final database (the same as release 1.0's
+top-r8), which ECO 1 keeps: eco1-r1's frozen check finds no change of pins or pin order.
 
 The partition's pins all sit on its south edge in its own frame, at a 2.4 um pitch on
 Metal2, going west from 12 um off its south-east corner: ``ctl_abort``, ``ctl_arm``,
@@ -75,7 +81,7 @@ mean below. The block's own latency is in its timing models already, and it must
 added again as a latency of the ``clk`` pin.
 
 The figures come from the clock report (``scripts/clock_report``, committed as
-``runs/clock_report.txt``) on release run r5, top-r11 with chan-r8, at the slow corner
+``runs/eco1_clock_report.txt``) on release run r6, eco1-r1 with chan-r9, at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with sign-off's parasitics and
 without OCV derates. Like sign-off, the report drives the ``clk`` pin with the
 constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.167 ns slow,
@@ -84,7 +90,7 @@ constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.167 ns slow
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion (ns), clock report, top-r11 with chan-r8
+   * - ``clk`` insertion (ns), clock report, eco1-r1 with chan-r9
      - slow
      - fast
    * - mean at the top's registers (the port budgets' reference)
@@ -108,7 +114,8 @@ skew across both levels, judged at the slow corner, and the plan aims the mean a
 the mean stops 0.123 ns short of it (the release notes in the README say why).
 The partition clock pin figures are estimates, because the top is timed with the
 partition's Liberty view as the load of each pin. ``reg_clk`` reaches its 82 flops at
-0.439 to 0.465 ns (slow) and 0.186 to 0.206 ns (fast), on the same run.
+0.440 to 0.466 ns (slow) and 0.186 to 0.206 ns (fast), on the same run (0.439 to
+0.465 ns slow before ECO 1, on release run r5).
 
 The top's timing models count from an ideal edge at the pin instead, and give about
 0.22 ns less at the slow corner (4.453 ns against 4.674 ns at the top's flops) (the Views section has their figures). The latency that
@@ -195,8 +202,8 @@ the top's TopMetal2 straps comes on top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition (chan-r8)
-     - top (top-r11)
+     - partition (chan-r9)
+     - top (eco1-r1)
      - sum
      - limit
    * - VDD
@@ -210,10 +217,10 @@ the top's TopMetal2 straps comes on top of these figures.
      - 0.10%
      - 3%
 
-Sign-off of top-r11 gives 132.19 mW for the block at the typical corner under the
+Sign-off of eco1-r1 gives 132.19 mW for the block at the typical corner under the
 testbench's sustained workload (each partition copy counted with the 25.14 mW of
-chan-r8's own run). The figure rests on activity from a simulation without cell delays,
-so glitch power is left out.
+chan-r9's own run), as top-r11 did for release 1.1. The figure rests on activity from
+a simulation without cell delays, so glitch power is left out.
 
 Keep-outs and halos
 -------------------
@@ -243,7 +250,7 @@ Scan and test mode
 The block holds 20 scan chains of sg13g2_sdfrbp flops, each on a single clock and
 ordered by placement. Chains 4N to 4N+3 run through ``u_chanN``, 16 to 18 through the
 top's ``clk`` flops, and 19 through its ``reg_clk`` flops. The lengths below are those of
-the final databases of chan-r8 and top-r11, as ``scripts/scan_shift`` shifted them.
+the final databases of chan-r9 and eco1-r1, as ``scripts/scan_shift`` shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +334,7 @@ partition pins in its own.
 Each timing model carries the level's own clock tree in its arcs from the clock pin,
 with the earliest and latest insertion at its registers as clock tree path arcs. The
 models leave out the ports' driving cell, so their latency starts at the clock pin
-itself. The partition's models, written from chan-r8 with sign-off's extraction, give
+itself. The partition's models, written from chan-r9 with sign-off's extraction, give
 these insertions from ``clk`` (ns):
 
 .. list-table::
@@ -354,7 +361,7 @@ these insertions from ``clk`` (ns):
      - 0.752
      - 0.748
 
-The top's models, written from top-r11 in the same way, give these insertions from
+The top's models, written from eco1-r1 in the same way, give these insertions from
 ``clk`` to its own flops, its SRAM clock pins and the partition clock pins (ns). The
 partitions' flops lie behind their clock pins and are inside the partition's models.
 
@@ -389,7 +396,7 @@ partitions' flops lie behind their clock pins and are inside the partition's mod
 ``reg_clk`` reaches its flops at 0.357 to 0.382 ns (slow), 0.229 to 0.250 ns (typ) and
 0.158 to 0.179 ns (fast) in the same models. The partition and top figures come from
 the ``clock_insertion`` files that ``make views`` wrote beside the models from release
-run r5's databases.
+run r6's databases; release run r5's views (chan-r8, top-r11) gave the same figures.
 
 What the views leave out
 ------------------------

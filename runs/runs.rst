@@ -9,8 +9,10 @@ judged before the clock tree. Area is standard-cell area without macros or fill.
 are trials in a build folder of their own, whose hold column is the flow's final report
 at the slow corner; runs named a and r come from a clean checkout with 11 threads.
 Release 1.0 is chan-r5 with top-r8 (release run r2), release 1.1 is chan-r8 with
-top-r11 (release run r5); every other run belongs to no release. Runs named eco1 apply
-ECO 1 to the routed top of release 1.1.
+top-r11 (release run r5), release 1.2 is chan-r9 with top-r12 and eco1-r1 (release run
+r6); every other run belongs to no release. Runs named eco1 apply ECO 1 to the routed
+top of release 1.1, and their cells column counts fill cells as the top's routed runs
+do.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +462,7 @@ ECO 1 to the routed top of release 1.1.
      - ofdr_top_eco1
      - first trial of ECO 1 on a copy of release run r5's build (8 threads): one sg13g2_and2_1 beside ``reg_ack``; the detailed router also rerouted 15 nets far from the change, nine of them clock nets, where it read 1.1's clock wires beside the rails as breaking their double-spacing rule
      - full sign-off run: SIGNOFF FAIL, 31 passed; frozen failed (an except name that matched no change), record failed (no row yet); nets_rerouted 18; slack and hold are sign-off's
-     - 53,623
+     - 102,851
      - 918,598
      - 0.081
      - 0.0
@@ -471,7 +473,7 @@ ECO 1 to the routed top of release 1.1.
      - ofdr_top_eco1
      - trial: eco1-d1 with the router stopped after its second iteration
      - ECO stage; 31 nets differ from 1.1's wiring (27 clock nets), 56 router violations left
-     - 53,623
+     - 102,851
      - 918,598
      - not run
      - not run
@@ -482,7 +484,7 @@ ECO 1 to the routed top of release 1.1.
      - ofdr_top_eco1
      - trial: the clock nets' non-default rules lifted while the router runs
      - ECO stage; only the 3 changed nets differ in geometry, but the 62 clock nets' wires lost their rule markers
-     - 53,623
+     - 102,851
      - 918,598
      - not run
      - not run
@@ -493,13 +495,46 @@ ECO 1 to the routed top of release 1.1.
      - ofdr_top_eco1
      - eco1-d3 with each clock wire kept aside and put back with its rule (commit 4c23527's ECO stage)
      - sign-off of frozen, routing, antenna, placement, slack, electrical, equiv: all pass; nets_rerouted 3, cells_added 1; the eight own checks pass; slack and hold are sign-off's
-     - 53,623
+     - 102,851
      - 918,598
      - 0.080
      - 0.0
      - 0.057
      - 0
      - 0 (router)
+   * - chan-r9
+     - ofdr_chan
+     - release run r6 (release 1.2), clean checkout of 4c23527: release 1.1's partition rebuilt
+     - full sign-off run: SIGNOFF PASS, 29 passed; ``--release`` PASS, 30 passed; figures equal chan-r8's
+     - 57,975
+     - 426,591
+     - 0.137
+     - 0.0
+     - 0.052
+     - 0
+     - 0
+   * - top-r12
+     - ofdr_top
+     - release run r6: release 1.1's top rebuilt, the start of ECO 1
+     - full sign-off run: SIGNOFF PASS, 30 passed; ``--release`` PASS, 31 passed; figures equal top-r11's
+     - 102,852
+     - 918,589
+     - 0.080
+     - 0.0
+     - 0.057
+     - 0
+     - 0
+   * - eco1-r1
+     - ofdr_top_eco1
+     - release run r6: ECO 1 on top-r12 (one sg13g2_and2_1, three nets rerouted)
+     - full sign-off run: SIGNOFF PASS, 32 passed (frozen, goals, faults included); ``--release`` PASS, 33 passed
+     - 102,851
+     - 918,598
+     - 0.080
+     - 0.0
+     - 0.057
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 

@@ -8,56 +8,110 @@ four records with a 1,024-point real FFT in four hardened channel partitions
 bin in the top (`ofdr_top`) and streams local retardance and PDL for 512 segments per
 sweep. The design holds 14 SRAMs.
 
-![Routed top ofdr_top, release run r5 (top-r11), release 1.1](runs/images/top_route_r11.png)
+![Routed top after ECO 1, release run r6 (eco1-r1), release 1.2](runs/images/top_eco1_r1.png)
 
-Release 1.1 of the design is **signed off**, as release 1.0 was before it. The
-repository carries its main branch only, so each release is named by the commit that
-its release run built and the commit that added that run's record.
+Release 1.2 of the design is **signed off**, as releases 1.1 and 1.0 were before it.
+Release 1.2 is release 1.1's routed top with ECO 1, a functional ECO that clears the
+register port's `reg_ack` on either reset; the partition and the rest of the top are
+1.1's. The repository carries its main branch only, so each release is named by the
+commit that its release run built and the commit that added that run's record.
 
 ## Releases
 
 | release | build commit | record commit | `ofdr_chan` | `ofdr_top` | release run, date | what changed |
 |---|---|---|---|---|---|---|
+| 1.2 | 4c23527 | 73ac5d4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r9) | 1.1's top (top-r12): SIGNOFF PASS, 30 checks; `--release` PASS, 31. After ECO 1 (`ofdr_top_eco1`, eco1-r1): SIGNOFF PASS, 32 checks; `--release` PASS, 33 | r6, 2026-12-25 | ECO 1 on 1.1's routed top: `reg_ack` cleared by either register-port reset, one new gate and three rerouted nets (design review C17) |
 | 1.1 | f749b86 | d5c68a1 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r8) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r11) | r5, 2026-12-25 | a diode at every driven SRAM input, placed at the floorplan in free sites (design review C11, C15); trunk padding by the best chain of one or two cells (C12); a second ECO round that relieves loads and repairs setup by sizing (C13, C14); one reset synchronizer per partition (C16) |
 | 1.0 | afd4214 | 5581d42 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r5) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r8) | r2, 2026-12-24 | first release |
 
 A release run is `make signoff NUM_THREADS=11 SIGNOFF_SIDE_JOBS=4` in a fresh clone of
 the build commit with an empty build folder. Its `--record` rewrites
 `runs/signoff.csv`, which the record commit adds with the run's clock and idle-power
-reports; that commit changes no input of the flow. `signoff run --release` at both
-levels and `make views` then run in the same checkout on that run's databases. Release
+reports; that commit changes no input of the flow. `signoff run --release` at each
+level and `make views` then run in the same checkout on that run's databases. Release
 attempts a1, a2 and r1 (before 1.0) and r3 and r4 (before 1.1) failed and are no
 release; every run record in `runs/` says which release it belongs to.
 
 To rebuild a release, check out its build commit in a clone of this repository and run
-`make signoff` with the same thread count, for release 1.0:
+`make signoff` with the same thread count:
 
-    git checkout afd4214
+    git checkout 4c23527    # release 1.2
+    git checkout f749b86    # release 1.1
+    git checkout afd4214    # release 1.0
     make signoff NUM_THREADS=11
 
-The flow repeats exactly at a fixed thread count (release run r2's figures equal
-release attempt a2's at 11 threads); another count gives another layout. `make signoff`
-of a build commit rewrites `runs/signoff.csv` in that checkout.
+Release 1.2's build commit keeps 1.1's RTL, bench and flow scripts: `make signoff`
+there builds 1.1's partition and top exactly as 1.1's build commit does (release run r6
+left every `ofdr_chan` and `ofdr_top` figure of `runs/signoff.csv` unchanged), then
+applies ECO 1 to that top (`make eco1 final-eco1`). A checkout of f749b86 builds 1.1
+alone, without the ECO. The flow repeats exactly at a fixed thread count (release run
+r2's figures equal release attempt a2's at 11 threads); another count gives another
+layout. `make signoff` of a build commit rewrites `runs/signoff.csv` in that checkout.
 
-## Targets (release 1.1, release run r5)
+## Targets (release 1.2, release run r6)
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, cycles per sweep | 20,480 | 20,480 | release r5, sign-off bench |
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r8 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | top-r11 |
-| partition setup / hold, extracted, slow / fast | >= 0 | +0.137 / +0.052 ns | chan-r8 |
-| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.080 / +0.057 ns | top-r11 |
-| flat timing, setup / hold, both modes | >= 0 | +0.080 / +0.052 ns | release r5, scripts/flat_timing |
-| partition resets from their own synchronizers, recovery / removal, slow and fast | >= 0 | +2.305 / +0.716 ns at least | release r5, scripts/flat_timing |
-| clock insertion, latest sink | <= 5.1 ns | 5.029 ns (mean 4.677 ns, plan 4.8 ns) | release r5, `runs/clock_report.txt` |
-| clock skew across both levels | <= 0.7 ns | 0.554 ns | release r5, `runs/clock_report.txt` |
-| idle power | <= 15% of full load | 7.2% (11.657 mW against 163.029 mW, typical, estimate) | release r5, `runs/idle_power.txt` |
-| power at full load, typical corner | reported | 132.19 mW (activity without cell delays) | top-r11 |
-| hold buffers, IR sum, utilization, scan shift, four-state | own checks | all pass (IR 0.11% and 0.10% per rail) | release r5 |
-| top mutants | >= 26 of 30 | 26 of 30 | top-r11 |
-| top placed WNS, ideal clocks | >= -0.37 ns | -0.124 ns | top-r11 |
+| sustained throughput, cycles per sweep | 20,480 | 20,480 | eco1-r1, sign-off bench |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r9 |
+| top sign-off, release 1.1's top rebuilt | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | top-r12 |
+| top sign-off after ECO 1 | SIGNOFF PASS | PASS, 32 checks; `--release` PASS, 33 | eco1-r1 |
+| ECO 1: cells added | at most 1 (block plan, ECO 1) | 1 | eco1-r1, frozen and goals |
+| ECO 1: cells removed, resized, moved | 0 each | 0, 0, 0 | eco1-r1, frozen and goals |
+| ECO 1: nets rerouted | at most 3 | 3 | eco1-r1, frozen and goals |
+| ECO 1: kept from release 1.1 | ports, pins, pin order, outline, clock tree, placement, logic | 0 changes each (one register excepted) | eco1-r1, frozen |
+| `reg_ack` low at once after either reset falls | strict bench | passes; fails on release 1.1's RTL and netlist | eco1-r1, bench, gatesim, faults |
+| partition setup / hold, extracted, slow / fast | >= 0 | +0.137 / +0.052 ns | chan-r9 |
+| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.080 / +0.057 ns | eco1-r1 |
+| flat timing, setup / hold, both modes | >= 0 | +0.080 / +0.052 ns | release r6, scripts/flat_timing |
+| partition resets from their own synchronizers, recovery / removal, slow and fast | >= 0 | +2.305 / +0.716 ns at least | release r6, scripts/flat_timing |
+| clock insertion, latest sink | <= 5.1 ns | 5.029 ns (mean 4.677 ns, plan 4.8 ns) | release r6, `runs/eco1_clock_report.txt` |
+| clock skew across both levels | <= 0.7 ns | 0.554 ns | release r6, `runs/eco1_clock_report.txt` |
+| idle power | <= 15% of full load | 7.2% (11.657 mW against 163.029 mW, typical, estimate) | release r6, `runs/eco1_idle_power.txt` |
+| power at full load, typical corner | reported | 132.19 mW (activity without cell delays) | eco1-r1 |
+| hold buffers, IR sum, utilization, scan shift, four-state | own checks | all pass (IR 0.11% and 0.10% per rail) | release r6, on the ECO's database |
+| top mutants | >= 26 of 30 | 26 of 30 | eco1-r1 |
+| top placed WNS, ideal clocks | >= -0.37 ns | -0.124 ns | top-r12 |
 | outline | goal | 1,099.20 x 948.78 um and 2,242.08 x 2,566.62 um | both levels |
+
+## Release 1.2
+
+Built from commit 4c23527 by release run r6 (`runs/release-r6.rst`, 3 h 15 min); record
+commit 73ac5d4.
+
+- `ofdr_chan`: `SIGNOFF PASS` (chan-r9) and `signoff run --release` PASS, with release
+  1.1's figures.
+- `ofdr_top` as in release 1.1: `SIGNOFF PASS` (top-r12) and `signoff run --release`
+  PASS, with release 1.1's figures. The run's `--record` left both levels' rows of
+  `runs/signoff.csv` unchanged, which shows that the ECO started from 1.1's database.
+- `ofdr_top_eco1`, the top after ECO 1: `SIGNOFF PASS` (eco1-r1, 32 checks, with
+  the frozen check against 1.1's top database and the ECO's goals) and
+  `signoff run --release` PASS (33 checks). ECO 1 adds one sg13g2_and2_1
+  (`eco1_cell_1`, at 2,215.68 / 1,266.30 um, 26 um inside the east edge beside the
+  register port), in place of two fill cells, and reroutes three nets; no cell moved,
+  was removed or was resized, and the clock tree, pins, partitions and scan chains are
+  1.1's. Its figures equal 1.1's top: setup +0.080 ns, hold +0.057 ns, 132.19 mW.
+- The strict register-port bench (`eco/eco1_tb.patch`) fails on release 1.1's RTL and
+  netlist (design review C17); sign-off's faults check shows it failing on each run:
+  the ECO configuration without the RTL patch fails the bench, and 1.1's netlist fails
+  gate simulation.
+- The eight own checks pass on the ECO's database; the clock report and the idle-power
+  report are `runs/eco1_clock_report.txt` and `runs/eco1_idle_power.txt`.
+- `make views` built the partition's views from chan-r9 and the top's from the ECO's
+  database, and its check passed at both levels (23 of 23 items each).
+- Open items, each with its figure:
+  - mean clock insertion 4.677 ns against the plan's 4.8 ns (0.123 ns short, band
+    0.1 ns), as in 1.1; every sink is within 5.1 ns (latest 5.029 ns);
+  - the residual retardance bias of S1 with a tapered window (a fibre without
+    birefringence reads a median of about 850 codes);
+  - removal of the resets in shift mode is left to the tester and not simulated;
+  - the strict bench shows 1.1's defect only in the tests that apply `reg_rst_n` with
+    `reg_ack` high; it checks "at once" 0.5 ns after the reset falls, in simulation
+    without cell delays; on 1.1's RTL the two-reset test reaches the bench's limit of ten
+    errors before its new step, so that step's failure on 1.1 was not seen;
+  - four top mutants and one control mutant survive, worked through from the RTL
+    (design review);
+  - two excepted endpoints of release attempts r3 and r4 were not traced.
 
 ## Release 1.1
 
@@ -94,8 +148,8 @@ commit d5c68a1.
   - the residual retardance bias of S1 with a tapered window (a fibre without
     birefringence reads a median of about 850 codes);
   - the weaknesses at the end of the design review (`reg_ack` one edge after
-    `reg_rst_n`, shift-mode reset removal not simulated, five surviving mutants worked
-    through from the RTL).
+    `reg_rst_n`, closed in release 1.2; shift-mode reset removal not simulated; five
+    surviving mutants worked through from the RTL).
 
 ## Release 1.0
 
@@ -118,7 +172,7 @@ this file. Rebuild it with `git checkout afd4214` and `make signoff NUM_THREADS=
 
 ## Status
 
-Closed (each in `doc/design_review.rst`, cases C1 to C16):
+Closed (each in `doc/design_review.rst`, cases C1 to C17):
 - Top mutants at 26 of 30: resets checked with stopped clocks, and each reset stepped
   through every clock period of a register write and read.
 - Synthesis, repair, sign-off and the own scripts read one cell Liberty, the platform's.
@@ -135,9 +189,12 @@ Closed (each in `doc/design_review.rst`, cases C1 to C16):
   removal at each partition's flops.
 - `make views` writes the hand-off views (GDS, LEF with pin antenna data, Liberty at
   three corners, netlists, SPEF, SDC) and checks them; `doc/integration.rst` holds the
-  integration notes with release run r5's figures.
+  integration notes with release run r6's figures.
+- `reg_ack` is low while either register-port reset is low, by ECO 1 on release 1.1's
+  routed top (C17); its own sign-off configuration freezes 1.1's database and sets the
+  ECO's targets as goals.
 
-Open: the items of release 1.1 above. `signoff/pending` is empty.
+Open: the items of release 1.2 above. `signoff/pending` is empty.
 
 ## Use
 
@@ -174,6 +231,6 @@ checks), `make views` (hand-off views from the signed-off databases). Build resu
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `eco/` | ECO 1's RTL and bench patches, and the patch of its planted fault |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and `eco_cone.py`, which finds the cells that an ECO adds by comparing its netlist with the routed one |
 | `doc/` | plan, interface, design review |
-| `runs/` | run table, run records and pictures (drawn from the databases by `flow/save_image.tcl`, scaled to 800 pixels with ImageMagick `convert`) |
+| `runs/` | run table, run records and pictures (drawn from the databases by `flow/save_image.tcl`, and the view around the ECO's new cell by `flow/eco1_image.tcl`, scaled to 800 pixels with ImageMagick `convert`) |
