@@ -111,9 +111,13 @@ ci-coverage:
 	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --only coverage --out $(BUILD)/signoff-ci/chan-coverage
 	$(SIGNOFF_RUN) signoff/ofdr_top.toml --only coverage --out $(BUILD)/signoff-ci/top-coverage
 
+# The two levels' mutant runs go side by side (each on NUM_THREADS), so that the test
+# command stays within 20 minutes; either one failing fails the step.
 ci-mutants:
-	$(SIGNOFF_RUN) signoff/ofdr_chan.toml --only mutants --out $(BUILD)/signoff-ci/chan-mutants
-	$(SIGNOFF_RUN) signoff/ofdr_top.toml --only mutants --out $(BUILD)/signoff-ci/top-mutants
+	$(MAKE) --no-print-directory -j 2 ci-mutants-chan ci-mutants-top
+
+ci-mutants-%:
+	$(SIGNOFF_RUN) signoff/ofdr_$*.toml --only mutants --out $(BUILD)/signoff-ci/$*-mutants
 
 ci-global-place-chan: global-place-chan
 
