@@ -194,8 +194,9 @@ shift-mode reset removal, which no run simulates.
 Release and views
 -----------------
 
-In the same checkout and build folder, after the record commit 73ac5d4 (a fast-forward
-that changes no input of the flow), with their own output folders:
+In the same checkout and build folder, each sign-off run with its own output folder; the
+ECO's run and ``make views`` after the record commit 73ac5d4 (a fast-forward that
+changes no input of the flow):
 
 ::
 
@@ -234,6 +235,15 @@ at both levels and all three corners, as listed in the integration notes.
 The test command
 ----------------
 
-``.ci/run`` (``make ci``, 4 threads) from a fresh clone of 4c23527 with an empty build
-folder and an empty HOME, under ``nice`` beside the first 20 minutes of this run:
-13 passed, 0 failed, in 19 min 54 s.
+``.ci/run`` (``make ci``, 4 threads), each time from a fresh clone with an empty build
+folder and an empty HOME:
+
+- 4c23527, under ``nice`` beside the first 20 minutes of this run: 13 passed, 0 failed,
+  in 19 min 54 s;
+- 274edd8 (this record), alone on the machine: 13 passed, 0 failed, in 20 min 1 s, over
+  the test command's 20 minutes; the top's mutant run took 522 s and the partition's
+  181 s, one after the other;
+- 5ca47c3, with the two mutant runs side by side, alone: 13 passed, 0 failed, in 17 min
+  32 s (mutant runs 190 s and 540 s).
+
+The CI change touches no input of the layout flow or of sign-off.
