@@ -26,3 +26,13 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "die_area_um2"         # outline fixed at RTL freeze: 1,099.20 x 948.78 um, 54% start utilization
 max = 1042900
+
+[[goal]]
+figure = "die_width_um"         # outline fixed at RTL freeze
+min = 1099.195
+max = 1099.205
+
+[[goal]]
+figure = "die_height_um"
+min = 948.775
+max = 948.785

@@ -101,3 +101,13 @@ max = 20480
 [[goal]]
 figure = "die_area_um2"         # outline fixed at RTL freeze: 2,242.08 x 2,566.62 um
 max = 5754600
+
+[[goal]]
+figure = "die_width_um"         # outline fixed at RTL freeze
+min = 2242.075
+max = 2242.085
+
+[[goal]]
+figure = "die_height_um"
+min = 2566.615
+max = 2566.625
