@@ -50,7 +50,8 @@
       "+test=reg_reset +seed=1",
       "+test=reg_reset +seed=2",
       "+test=both_resets +seed=3",
-      "+test=both_resets +seed=4"
+      "+test=both_resets +seed=4",
+      "+test=aborts"
     ],
     "seconds": 8
   },

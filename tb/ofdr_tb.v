@@ -32,11 +32,18 @@ localparam STATE_MISSING = 3;   // no adc_state on pair 1024
 localparam SHORT_RECORD  = 4;   // phase frozen from pair arg on
 localparam CLOSE_PAIRS   = 5;   // pair arg 5 cycles after pair arg-1
 localparam EXTRA_PAIRS   = 6;   // arg pairs after pair 2047
+localparam PHASE_JUMP    = 7;   // phase three STEP ahead from pair arg on
 
 localparam PAIRS        = 2048;
 localparam SEGMENTS     = 512;
 localparam PAIR_CYCLES  = 10;
 localparam SWEEP_CYCLES = PAIRS * PAIR_CYCLES;
+
+`ifdef OFDR_TAPS
+localparam TAPS = `OFDR_TAPS;
+`else
+localparam TAPS = 4;
+`endif
 
 // CLOCKS, RESETS AND PORTS
 real    period_ns;
@@ -71,7 +78,11 @@ wire        reg_ack;
 wire [31:0] reg_rdata;
 wire [19:0] scan_out;
 
+`ifdef OFDR_TAPS
+ofdr_top #(.TAPS(`OFDR_TAPS)) dut (
+`else
 ofdr_top dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),
@@ -125,15 +136,18 @@ initial begin
 end
 
 // VECTORS
+// The slot after the files takes a sweep that the bench builds itself.
 localparam SWEEP_FILES = 8;
+localparam FAST_SWEEP  = SWEEP_FILES;
+localparam SWEEP_SLOTS = SWEEP_FILES + 1;
 
-reg [47:0] stim [0:SWEEP_FILES*PAIRS-1];
+reg [47:0] stim [0:SWEEP_SLOTS*PAIRS-1];
 reg [31:0] expect_word [0:SWEEP_FILES*SEGMENTS-1];
 reg [31:0] window [0:255];
 reg [15:0] params [0:1];
 reg [15:0] step;
-reg [9:0]  sweep_d [0:SWEEP_FILES-1];
-reg        sweep_good [0:SWEEP_FILES-1];
+reg [9:0]  sweep_d [0:SWEEP_SLOTS-1];
+reg        sweep_good [0:SWEEP_SLOTS-1];
 reg [47:0] file_pairs [0:PAIRS-1];
 reg [31:0] file_words [0:SEGMENTS-1];
 
@@ -170,6 +184,29 @@ task automatic read_sweep_files(input integer id);
     end
 endtask
 
+// The case files hold the model's results at TAPS 4 and, for sweep 0 alone, at the other
+// sizes. Another TAPS therefore expects no results of the other files.
+task automatic read_taps_expect;
+    integer file;
+    integer i;
+    string  name;
+    begin
+        name = $sformatf("tests/cases/sweep0_expect_taps%0d.hex", TAPS);
+        file = $fopen(name, "r");
+        if (file == 0) begin
+            $display("ERROR %0s not found", name);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        $fclose(file);
+        $readmemh(name, file_words);
+        for (i = 0; i < SEGMENTS; i = i + 1)
+            expect_word[i] = file_words[i];
+        for (i = 1; i < SWEEP_FILES; i = i + 1)
+            sweep_good[i] = 1'b0;
+    end
+endtask
+
 integer file_index;
 
 initial begin
@@ -183,6 +220,9 @@ initial begin
         $display("BENCH FAIL");
         $finish;
     end
+    sweep_good[FAST_SWEEP] = 1'b0;
+    if (TAPS != 4)
+        read_taps_expect;
 end
 
 // ERRORS AND VERDICT
@@ -707,6 +747,8 @@ task automatic drive_sweep(input integer kind, input integer arg, input integer 
                     state = 1'b0;
                 if (kind == SHORT_RECORD && i >= arg)
                     phase = stim[id * PAIRS + arg][47:32];
+                if (kind == PHASE_JUMP && i >= arg)
+                    phase = phase + 3 * step;
                 adc_pair(word[13:0], word[29:16], phase, i == 0, state);
                 if (kind == CLOSE_PAIRS && i == arg - 1)
                     wait_cycles(3);
@@ -732,6 +774,77 @@ endtask
 task automatic drive_lost_sweep(input integer id);
     begin
         drive_sweep(CUT, PAIRS, id);
+    end
+endtask
+
+// GRID CROSSINGS
+// The tracker's grid rule, applied to the phases of a slot. The phase is unwrapped from
+// pair 0 and grid lines are counted from there. A record takes the first 1,024 crossings
+// of its block in intervals that end on local pairs RECORD_FIRST to RECORD_LAST.
+localparam AFTER        = TAPS - TAPS / 2 - 1;    // taps after the crossing interval
+localparam RECORD_FIRST = TAPS / 2;
+localparam RECORD_LAST  = 1023 - AFTER;
+
+integer crossing_count [0:PAIRS-1];    // crossings of interval (i-1, i)
+integer record_end [0:1];              // pair that completes the state's record, -1 if none
+integer record_line [0:1];             // grid line of the record's first point
+
+task automatic count_crossings(input integer id);
+    integer i;
+    integer state;
+    integer local_pair;
+    integer unwrapped;
+    integer next_line;
+    integer lines;
+    integer grid_step;
+    integer points [0:1];
+    reg [15:0] delta;
+    begin
+        grid_step = (step == 16'd0) ? 1 : step;
+        unwrapped = 0;
+        next_line = grid_step;
+        lines = 0;
+        for (state = 0; state < 2; state = state + 1) begin
+            points[state] = 0;
+            record_end[state] = -1;
+            record_line[state] = -1;
+        end
+        crossing_count[0] = 0;
+
+        for (i = 1; i < PAIRS; i = i + 1) begin
+            delta = stim[id * PAIRS + i][47:32] - stim[id * PAIRS + i - 1][47:32];
+            unwrapped = unwrapped + $signed(delta);
+            state = i / 1024;
+            local_pair = i % 1024;
+            crossing_count[i] = 0;
+            while (next_line < unwrapped) begin
+                crossing_count[i] = crossing_count[i] + 1;
+                lines = lines + 1;
+                next_line = next_line + grid_step;
+                if (local_pair >= RECORD_FIRST && local_pair <= RECORD_LAST && points[state] < 1024) begin
+                    if (points[state] == 0)
+                        record_line[state] = lines;
+                    points[state] = points[state] + 1;
+                    if (points[state] == 1024)
+                        record_end[state] = i;
+                end
+            end
+        end
+    end
+endtask
+
+// Sweep 0's samples with the k-clock advancing 1.625 to 1.94 STEP a pair, so that both
+// records complete with more than an FFT budget left in their blocks.
+task automatic build_fast_sweep;
+    integer i;
+    reg [15:0] phase;
+    begin
+        phase = stim[0][47:32];
+        for (i = 0; i < PAIRS; i = i + 1) begin
+            if (i > 0)
+                phase = phase + step + (step * (40 + (i * 13) % 21)) / 64;
+            stim[FAST_SWEEP * PAIRS + i] = {phase, stim[i][31:0]};
+        end
     end
 endtask
 
@@ -1570,6 +1683,153 @@ task automatic test_both_resets;
     end
 endtask
 
+// LATE ABORTS AND AN EARLY ADC_SWEEP
+// The late aborts come on pairs 2,043 to 2,047 of the fast sweep, after its spectra are
+// all held. The early adc_sweep comes on the first pair p from 20 on for which interval
+// (p-2-AFTER, p-1-AFTER) holds two crossings; their positions are still in the tracker
+// when pair p arrives.
+localparam LATE_PAIR   = 2043;
+localparam LATE_SETTLE = 5000;         // longer than a Jones pass and its stream
+localparam HELD_PAIRS  = 4096 / PAIR_CYCLES + 20;   // FFT budget and status path
+localparam EARLY_FIRST = 20;
+localparam EARLY_LAST  = 600;
+
+integer early_pair;
+integer sweep0_d;
+
+task automatic plan_abort_sweeps;
+    integer p;
+    begin
+        count_crossings(0);
+        sweep0_d = (record_line[1] - record_line[0]) & 1023;
+        if (TAPS == 4 && sweep0_d != sweep_d[0]) begin
+            $display("ERROR the grid rule gives d %0d for sweep file 0, the model %0d", sweep0_d, sweep_d[0]);
+            error_found;
+        end
+        early_pair = -1;
+        for (p = EARLY_FIRST; p <= EARLY_LAST && early_pair < 0; p = p + 1)
+            if (crossing_count[p - 1 - AFTER] == 2)
+                early_pair = p;
+
+        build_fast_sweep;
+        count_crossings(FAST_SWEEP);
+        $display("TAPS %0d: early adc_sweep on pair %0d, fast sweep records complete on pairs %0d and %0d",
+                 TAPS, early_pair, record_end[0], record_end[1]);
+        if (early_pair < 0 || record_end[0] < 0 || record_end[1] < 0 ||
+            record_end[1] + HELD_PAIRS > LATE_PAIR) begin
+            $display("ERROR the abort sweeps cannot be planned for STEP %0d", step);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+endtask
+
+task automatic start_abort_sweeps;
+    begin
+        start_up;
+        load_window;
+        configure_engine;
+        sink_mode = SINK_READY;
+        plan_abort_sweeps;
+    end
+endtask
+
+// A late abort puts no word on the stream and counts no sweep or drop.
+task automatic check_late_abort(input [15:0] sweeps, input [15:0] aborts, input [31:0] flags);
+    begin
+        check_abort(aborts, flags, 0);
+        wait_cycles(LATE_SETTLE);
+        expect_sweeps(sweeps);
+        expect_counters(sweeps, aborts, 0);
+    end
+endtask
+
+// Ends with three sweeps written and five aborted.
+task automatic late_abort_sweeps;
+    begin
+        // a good sweep 0, then one whose results the stalled sink holds
+        drive_sweep(GOOD, 0, 0);
+        fork
+            drive_sweep(GOOD, 0, 0);
+            begin
+                wait_sweeps(1, 40000);
+                sink_mode = SINK_STALL;
+            end
+        join
+
+        // late abort with the result buffer full: no drop, and the held results follow
+        drive_sweep(CLOSE_PAIRS, LATE_PAIR, FAST_SWEEP);
+        check_abort(1, ERR_SPACING, 0);
+        wait_cycles(LATE_SETTLE);
+        expect_counters(2, 1, 0);
+        sink_mode = SINK_READY;
+        wait_sweeps(2, 2000);
+        wait_cycles(200);
+        expect_sweeps(2);
+
+        // late abort for each cause, with the sink ready
+        drive_sweep(CLOSE_PAIRS, LATE_PAIR, FAST_SWEEP);
+        check_late_abort(2, 2, ERR_SPACING);
+        drive_sweep(STATE_EARLY, PAIRS - 2, FAST_SWEEP);
+        check_late_abort(2, 3, ERR_FRAMING);
+        drive_sweep(PHASE_JUMP, PAIRS - 1, FAST_SWEEP);
+        check_late_abort(2, 4, ERR_JUMP);
+        drive_sweep(CUT, PAIRS - 1, FAST_SWEEP);
+        fork
+            drive_sweep(GOOD, 0, 0);
+            check_abort(5, ERR_FRAMING, 0);
+        join
+    end
+endtask
+
+// Sweep 0 cut at full rate by an adc_sweep that starts it again.
+task automatic cut_by_early_sweep(input [15:0] sweeps, input [15:0] aborts);
+    begin
+        drive_sweep(CUT, early_pair, 0);
+        fork
+            drive_sweep(GOOD, 0, 0);
+            check_abort(aborts + 1, ERR_FRAMING, 0);
+        join
+        wait_sweeps(sweeps + 1, 12000);
+        wait_cycles(200);
+        expect_sweeps(sweeps + 1);
+        expect_counters(sweeps + 1, aborts + 1, 0);
+        reg_expect(ADDR_ERR, 32'd0);
+        reg_expect(ADDR_LAST_D, {22'd0, sweep0_d[9:0]});
+    end
+endtask
+
+task automatic test_late_abort;
+    begin
+        watchdog_cycles = 240000;
+        start_abort_sweeps;
+        late_abort_sweeps;
+        wait_sweeps(3, 12000);
+        wait_cycles(200);
+        expect_sweeps(3);
+        expect_counters(3, 5, 0);
+        reg_expect(ADDR_ERR, 32'd0);
+        reg_expect(ADDR_LAST_D, {22'd0, sweep0_d[9:0]});
+    end
+endtask
+
+task automatic test_early_sweep;
+    begin
+        watchdog_cycles = 60000;
+        start_abort_sweeps;
+        cut_by_early_sweep(0, 0);
+    end
+endtask
+
+task automatic test_aborts;
+    begin
+        watchdog_cycles = 270000;
+        start_abort_sweeps;
+        late_abort_sweeps;
+        cut_by_early_sweep(3, 5);
+    end
+endtask
+
 // MAIN
 integer seeded;
 
@@ -1593,6 +1853,12 @@ initial begin
         test_reg_reset;
     else if (test == "both_resets")
         test_both_resets;
+    else if (test == "late_abort")
+        test_late_abort;
+    else if (test == "early_sweep")
+        test_early_sweep;
+    else if (test == "aborts")
+        test_aborts;
     else begin
         $display("ERROR unknown test %0s", test);
         error_found;
