@@ -61,10 +61,10 @@ TOP_DIR := $(BUILD)/ofdr_top
 synth-top: $(TOP_DIR)/synth.v
 
 $(TOP_DIR)/synth.hash: FORCE
-	$(call stamp,$@,$(RTL_FILES) flow/synth_top.tcl $(SYNTH_SCRIPTS),ofdr_top blackbox=ofdr_chan $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE_CELLS) $(CLOCK_PERIOD_NS) $(shell $(YOSYS) -V))
+	$(call stamp,$@,$(RTL_FILES) flow/synth_top.tcl $(SYNTH_SCRIPTS),ofdr_top blackbox=ofdr_chan TAPS=$(TAPS) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE_CELLS) $(CLOCK_PERIOD_NS) $(shell $(YOSYS) -V))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
-	$(SYNTH_ENV) SYNTH_TOP=ofdr_top SYNTH_BLACKBOXES=ofdr_chan \
+	$(SYNTH_ENV) SYNTH_TOP=ofdr_top SYNTH_BLACKBOXES=ofdr_chan TAPS=$(TAPS) \
 		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth_top.tcl > /dev/null \
 		|| { grep -B2 -A4 -i 'error' $(@D)/synth.log | tail -30; exit 1; }
 	@python3 scripts/cell_count.py $(@D)/synth_stat.txt | tee $(@D)/cells.txt

@@ -5,6 +5,10 @@ module chan_feed (
     input  wire         clk,               // ungated, command path
     input  wire         feed_clk,          // gated front clock, data path
     input  wire         rst_n,
+    input  wire         sweep_start,
+    input  wire         sweep_parity,
+    input  wire         cancel,
+    input  wire         cancel_parity,
     input  wire         pair_valid,
     input  wire         pair_state,
     input  wire [13:0]  pair_data0,
@@ -13,6 +17,7 @@ module chan_feed (
     input  wire [5:0]   coef_frac,
     input  wire [15:0]  coef_value,
     input  wire         coef_record,
+    input  wire         coef_parity,
     input  wire [3:0]   arm,
     input  wire [3:0]   release_spectrum,
     input  wire [3:0]   abort,
@@ -49,6 +54,27 @@ module chan_feed (
     wire [13:0] delay_data1 = delayed[27:14];
     wire [13:0] delay_data0 = delayed[13:0];
 
+    // STALE POSITIONS
+    // Positions of a cancelled sweep can still be in the tracker or the window stage
+    // when the next sweep is armed. They are dropped here, from the cycle of the
+    // cancel until the next sweep of the same parity starts, so that none reaches a
+    // partition after its abort.
+    reg  [1:0] dead;
+
+    wire coef_dead = dead[coef_parity] | (cancel & (cancel_parity == coef_parity));
+    wire coef_live = coef_valid & ~coef_dead;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dead <= 2'b00;
+        end else begin
+            if (sweep_start)
+                dead[sweep_parity] <= 1'b0;
+            if (cancel)
+                dead[cancel_parity] <= 1'b1;
+        end
+    end
+
     // CENTRE DATA REGISTERS
     always @(posedge feed_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -66,10 +92,10 @@ module chan_feed (
             smp_data[27:14] <= delay_data1;
             smp_data[41:28] <= delay_data0;
             smp_data[55:42] <= delay_data1;
-            pos_valid[0] <= coef_valid & ~coef_record;
-            pos_valid[1] <= coef_valid & ~coef_record;
-            pos_valid[2] <= coef_valid & coef_record;
-            pos_valid[3] <= coef_valid & coef_record;
+            pos_valid[0] <= coef_live & ~coef_record;
+            pos_valid[1] <= coef_live & ~coef_record;
+            pos_valid[2] <= coef_live & coef_record;
+            pos_valid[3] <= coef_live & coef_record;
             pos_frac <= {4{coef_frac}};
             pos_coef <= {4{coef_value}};
         end

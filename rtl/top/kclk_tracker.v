@@ -15,6 +15,7 @@ module kclk_tracker #(
     output reg  [5:0]  pos_frac,
     output reg  [9:0]  pos_point,
     output reg         pos_record,
+    output reg         pos_parity,        // sweep of the position
     output reg         ev_valid,          // event group below is valid
     output reg         ev_parity,
     output reg         ev_jump,
@@ -144,6 +145,7 @@ module kclk_tracker #(
     reg        d_valid;
     reg [10:0] d_index;
     reg [15:0] d_delta;
+    reg        d_parity;
     reg [31:0] rest;
     reg        halted;
 
@@ -183,6 +185,7 @@ module kclk_tracker #(
             d_valid <= 1'b0;
             d_index <= 11'd0;
             d_delta <= 16'd0;
+            d_parity <= 1'b0;
             prev_phase <= 16'd0;
             sweep_step <= 16'd1;
             one_low <= 17'd0;
@@ -204,6 +207,7 @@ module kclk_tracker #(
             d_valid <= p_valid & (p_index != 11'd0);
             d_index <= p_index;
             d_delta <= p_delta;
+            d_parity <= p_parity;
             one_low <= {1'b0, rest[15:0]} + {1'b0, sweep_step};
             one_high <= rest[31:16];
             one_high_carry <= rest[31:16] + 16'd1;
@@ -236,6 +240,7 @@ module kclk_tracker #(
 
     reg         x_valid;
     reg  [10:0] x_index;
+    reg         x_parity;
     reg         x_one;
     reg         x_two;
     reg         x_three;
@@ -248,6 +253,7 @@ module kclk_tracker #(
             rest <= 32'd1;
             x_valid <= 1'b0;
             x_index <= 11'd0;
+            x_parity <= 1'b0;
             x_one <= 1'b0;
             x_two <= 1'b0;
             x_three <= 1'b0;
@@ -261,6 +267,7 @@ module kclk_tracker #(
                 rest <= rest_next;
             x_valid <= d_valid;
             x_index <= d_index;
+            x_parity <= d_parity;
             x_one <= cross_one;
             x_two <= cross_two;
             x_three <= cross_three;
@@ -353,6 +360,7 @@ module kclk_tracker #(
     reg         div_take_two;
     reg  [9:0]  div_point;
     reg         div_record;
+    reg         div_parity;
     wire        div_last = (div_cycle == 3'd1);
 
     function [20:0] divide_step;
@@ -385,6 +393,7 @@ module kclk_tracker #(
             div_take_two <= 1'b0;
             div_point <= 10'd0;
             div_record <= 1'b0;
+            div_parity <= 1'b0;
         end else begin
             if (take_one) begin
                 div_cycle <= 3'd6;
@@ -396,6 +405,7 @@ module kclk_tracker #(
                 div_take_two <= take_two;
                 div_point <= count_now[9:0];
                 div_record <= x_state;
+                div_parity <= x_parity;
             end else if (div_cycle != 3'd0) begin
                 div_cycle <= div_cycle - 3'd1;
                 rem_one <= step_one[20:6];
@@ -418,6 +428,7 @@ module kclk_tracker #(
             pos_frac <= 6'd0;
             pos_point <= 10'd0;
             pos_record <= 1'b0;
+            pos_parity <= 1'b0;
             second_pending <= 1'b0;
             second_frac <= 6'd0;
             ev_record_done <= 2'b00;
@@ -428,6 +439,7 @@ module kclk_tracker #(
                 pos_frac <= step_one[5:0];
                 pos_point <= div_point;
                 pos_record <= div_record;
+                pos_parity <= div_parity;
                 second_pending <= div_take_two;
                 second_frac <= step_two[5:0];
                 if (div_point == 10'd1023)

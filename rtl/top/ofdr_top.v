@@ -2,7 +2,7 @@
 `default_nettype none
 
 module ofdr_top #(
-    parameter TAPS = 4                  // must equal the TAPS the partitions are hardened at
+    parameter TAPS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -132,6 +132,7 @@ module ofdr_top #(
     wire [5:0]  trk_pos_frac;
     wire [9:0]  trk_pos_point;
     wire        trk_pos_record;
+    wire        trk_pos_parity;
     wire        trk_valid;
     wire        trk_parity;
     wire        trk_jump;
@@ -154,6 +155,7 @@ module ofdr_top #(
         .pos_frac       (trk_pos_frac),
         .pos_point      (trk_pos_point),
         .pos_record     (trk_pos_record),
+        .pos_parity     (trk_pos_parity),
         .ev_valid       (trk_valid),
         .ev_parity      (trk_parity),
         .ev_jump        (trk_jump),
@@ -170,6 +172,7 @@ module ofdr_top #(
     wire [5:0]  coef_frac;
     wire [15:0] coef_value;
     wire        coef_record;
+    wire        coef_parity;
     wire        win_req;
     wire        win_write;
     wire [7:0]  win_addr;
@@ -184,10 +187,12 @@ module ofdr_top #(
         .pos_frac    (trk_pos_frac),
         .pos_point   (trk_pos_point),
         .pos_record  (trk_pos_record),
+        .pos_parity  (trk_pos_parity),
         .coef_valid  (coef_valid),
         .coef_frac   (coef_frac),
         .coef_value  (coef_value),
         .coef_record (coef_record),
+        .coef_parity (coef_parity),
         .host_req    (win_req),
         .host_write  (win_write),
         .host_addr   (win_addr),
@@ -213,6 +218,10 @@ module ofdr_top #(
         .clk              (clk),
         .feed_clk         (front_clk),
         .rst_n            (core_rst_n),
+        .sweep_start      (adc_sweep_start),
+        .sweep_parity     (pair_parity),
+        .cancel           (cancel),
+        .cancel_parity    (cancel_parity),
         .pair_valid       (pair_valid),
         .pair_state       (pair_index[10]),
         .pair_data0       (pair_data0),
@@ -221,6 +230,7 @@ module ofdr_top #(
         .coef_frac        (coef_frac),
         .coef_value       (coef_value),
         .coef_record      (coef_record),
+        .coef_parity      (coef_parity),
         .arm              (ctl_arm_request),
         .release_spectrum (ctl_release_request),
         .abort            (ctl_abort_request),
@@ -242,7 +252,7 @@ module ofdr_top #(
     wire [3:0]   sts_ready;
     wire [3:0]   sts_error;
 
-    ofdr_chan u_chan0 (
+    ofdr_chan #(.TAPS(TAPS)) u_chan0 (
         .clk (feed_clk[0]), .rst_n (chan_rst_n[0]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
         .smp_valid (smp_valid[0]), .smp_data (smp_data[13:0]),
@@ -252,7 +262,7 @@ module ofdr_top #(
         .sts_done (sts_done[0]), .sts_ready (sts_ready[0]), .sts_error (sts_error[0])
     );
 
-    ofdr_chan u_chan1 (
+    ofdr_chan #(.TAPS(TAPS)) u_chan1 (
         .clk (feed_clk[1]), .rst_n (chan_rst_n[1]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
         .smp_valid (smp_valid[1]), .smp_data (smp_data[27:14]),
@@ -262,7 +272,7 @@ module ofdr_top #(
         .sts_done (sts_done[1]), .sts_ready (sts_ready[1]), .sts_error (sts_error[1])
     );
 
-    ofdr_chan u_chan2 (
+    ofdr_chan #(.TAPS(TAPS)) u_chan2 (
         .clk (feed_clk[2]), .rst_n (chan_rst_n[2]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
         .smp_valid (smp_valid[2]), .smp_data (smp_data[41:28]),
@@ -272,7 +282,7 @@ module ofdr_top #(
         .sts_done (sts_done[2]), .sts_ready (sts_ready[2]), .sts_error (sts_error[2])
     );
 
-    ofdr_chan u_chan3 (
+    ofdr_chan #(.TAPS(TAPS)) u_chan3 (
         .clk (feed_clk[3]), .rst_n (chan_rst_n[3]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[15:12]), .scan_out (scan_out[15:12]),
         .smp_valid (smp_valid[3]), .smp_data (smp_data[55:42]),

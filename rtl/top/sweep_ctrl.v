@@ -130,6 +130,7 @@ module sweep_ctrl (
     reg [1:0]  cur_tag;
     reg        cur_live;
     reg [3:0]  aborted;
+    reg [3:0]  complete;                  // pair 2047 taken by the tracker
     reg [39:0] d_store;
     reg [1:0]  arm_next;                  // [0] state 0 partitions, [1] state 1 partitions
     reg [3:0]  lat_valid;
@@ -153,6 +154,7 @@ module sweep_ctrl (
     reg [1:0]  n_cur_tag;
     reg        n_cur_live;
     reg [3:0]  n_aborted;
+    reg [3:0]  n_complete;
     reg [39:0] n_d_store;
     reg [1:0]  n_arm_next;
     reg [3:0]  n_lat_valid;
@@ -183,7 +185,9 @@ module sweep_ctrl (
     reg [3:0]  n_release;
 
     reg [1:0]  event_tag;
+    reg        event_live;
     reg        abort_sweep;
+    reg        abort_previous;
     reg [3:0]  refused;
     reg [3:0]  sweep_done_mask;
     reg        all_held;
@@ -193,6 +197,7 @@ module sweep_ctrl (
         n_cur_tag = cur_tag;
         n_cur_live = cur_live;
         n_aborted = aborted;
+        n_complete = complete;
         n_d_store = d_store;
         n_arm_next = arm_next;
         n_lat_valid = lat_valid;
@@ -223,7 +228,10 @@ module sweep_ctrl (
         sweep_done_mask = 4'd0;
 
         // Tracker events belong to the current sweep unless its parity says otherwise.
+        // The sweep before can still be reporting its last pairs after the next one
+        // has started.
         event_tag = (l_trk_parity == cur_tag[0]) ? cur_tag : cur_tag - 2'd1;
+        event_live = (event_tag == cur_tag) ? cur_live : ~(complete[event_tag] | aborted[event_tag]);
 
         // NEW SPECTRA
         for (p = 0; p < 4; p = p + 1) begin
@@ -264,6 +272,7 @@ module sweep_ctrl (
         end
 
         if (l_trk_valid & l_trk_sweep_done) begin
+            n_complete[event_tag] = 1'b1;
             n_last_d_valid = 1'b1;
             n_last_d = n_d_store[10*event_tag +: 10];
             if (event_tag == cur_tag)
@@ -289,7 +298,7 @@ module sweep_ctrl (
         abort_sweep = cur_live & (l_sweep_abort |
                                   (l_trk_valid & (l_trk_jump | l_trk_short) & (event_tag == cur_tag)) |
                                   (refused != 4'd0));
-        if (l_trk_valid & (event_tag == cur_tag) & cur_live) begin
+        if (l_trk_valid & event_live) begin
             n_flags[1] = l_trk_short;
             n_flags[2] = l_trk_jump;
         end
@@ -297,6 +306,14 @@ module sweep_ctrl (
         n_flags[3] = l_err_spacing;
         n_flags[4] = (refused != 4'd0);
         n_flags[6] = l_err_extra;
+
+        // The sweep before has completed records only, so marking it aborted is enough:
+        // its spectra are released as they become held.
+        abort_previous = l_trk_valid & (l_trk_jump | l_trk_short) & (event_tag != cur_tag) & event_live;
+        if (abort_previous) begin
+            n_aborted_event = 1'b1;
+            n_aborted[event_tag] = 1'b1;
+        end
 
         if (abort_sweep) begin
             n_aborted_event = 1'b1;
@@ -343,6 +360,7 @@ module sweep_ctrl (
             n_cur_tag = cur_tag + 2'd1;
             n_cur_live = 1'b1;
             n_aborted[cur_tag + 2'd1] = 1'b0;
+            n_complete[cur_tag + 2'd1] = 1'b0;
             n_arm_next = 2'b01;
         end
         if (l_state_start & n_cur_live & ~abort_sweep)
@@ -358,6 +376,8 @@ module sweep_ctrl (
         end
 
         // JONES PASS
+        // A sweep is passed or dropped only once its pair 2047 is taken, since an
+        // abort up to then cancels its spectra.
         all_held = &n_held;
         same_tag = (n_held_tag[1:0] == n_held_tag[3:2]) &
                    (n_held_tag[1:0] == n_held_tag[5:4]) &
@@ -368,7 +388,7 @@ module sweep_ctrl (
                 n_written = 1'b1;
                 sweep_done_mask = 4'b1111;
             end
-        end else if (all_held & same_tag & ~n_aborted[n_held_tag[1:0]]) begin
+        end else if (all_held & same_tag & ~n_aborted[n_held_tag[1:0]] & n_complete[n_held_tag[1:0]]) begin
             if (result_pending) begin
                 n_dropped = 1'b1;
                 sweep_done_mask = 4'b1111;
@@ -400,6 +420,7 @@ module sweep_ctrl (
             cur_tag <= 2'd0;
             cur_live <= 1'b0;
             aborted <= 4'd0;
+            complete <= 4'd0;
             d_store <= 40'd0;
             arm_next <= 2'd0;
             lat_valid <= 4'd0;
@@ -435,6 +456,7 @@ module sweep_ctrl (
             cur_tag <= n_cur_tag;
             cur_live <= n_cur_live;
             aborted <= n_aborted;
+            complete <= n_complete;
             d_store <= n_d_store;
             arm_next <= n_arm_next;
             lat_valid <= n_lat_valid;

@@ -8,10 +8,12 @@ module window_ctrl (
     input  wire [5:0]  pos_frac,
     input  wire [9:0]  pos_point,
     input  wire        pos_record,
+    input  wire        pos_parity,
     output reg         coef_valid,
     output reg  [5:0]  coef_frac,
     output wire [15:0] coef_value,
     output reg         coef_record,
+    output reg         coef_parity,
     input  wire        host_req,          // level, fields held until host_done
     input  wire        host_write,
     input  wire [7:0]  host_addr,
@@ -68,6 +70,7 @@ module window_ctrl (
     reg [5:0]  read_frac;
     reg        read_half;
     reg        read_record;
+    reg        read_parity;
     reg [31:0] table_word;                // SRAM output register
     reg        coef_half;
 
@@ -77,21 +80,25 @@ module window_ctrl (
             read_frac <= 6'd0;
             read_half <= 1'b0;
             read_record <= 1'b0;
+            read_parity <= 1'b0;
             table_word <= 32'd0;
             coef_valid <= 1'b0;
             coef_frac <= 6'd0;
             coef_half <= 1'b0;
             coef_record <= 1'b0;
+            coef_parity <= 1'b0;
         end else begin
             read_valid <= pos_valid;
             read_frac <= pos_frac;
             read_half <= entry[0];
             read_record <= pos_record;
+            read_parity <= pos_parity;
             table_word <= mem_rdata;
             coef_valid <= read_valid;
             coef_frac <= read_frac;
             coef_half <= read_half;
             coef_record <= read_record;
+            coef_parity <= read_parity;
         end
     end
 
