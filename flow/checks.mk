@@ -2,7 +2,7 @@
 # What signoff does not measure. Each target fails when its inputs are missing.
 
 .PHONY: check-own check-fourstate check-scan check-utilization check-hold-buffers \
-	check-clocks check-flat-timing check-idle-power check-ir
+	check-clocks check-flat-timing check-idle-power check-ir check-floorplan
 
 CHECK_CHAN_DIR ?= build/ofdr_chan
 CHECK_TOP_DIR  ?= build/ofdr_top
@@ -29,7 +29,7 @@ export SOURCE_DIR ?= .
 CLOCK_REPORT ?= runs/clock_report.txt
 POWER_REPORT ?= runs/idle_power.txt
 
-OWN_CHECKS := fourstate scan utilization hold-buffers clocks flat-timing idle-power ir
+OWN_CHECKS := fourstate scan utilization hold-buffers clocks flat-timing idle-power ir floorplan
 
 # The checks run side by side; each leaves a pass mark, and a check without one failed.
 OWN_JOBS ?= 4
@@ -73,6 +73,10 @@ check-flat-timing:
 check-idle-power:
 	scripts/idle_power --report $(POWER_REPORT) $(FINAL_TOP_NETLIST) $(FINAL_CHAN_NETLIST) \
 		$(subst {corner},typ_1p20V_25C,$(FINAL_TOP_SPEF)) $(subst {corner},typ_1p20V_25C,$(FINAL_CHAN_SPEF))
+
+check-floorplan:
+	PLACED_DB=$(CHECK_CHAN_DIR)/4_place.odb TOP_FLOORPLAN_DB=$(CHECK_TOP_DIR)/2_floorplan.odb \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-ir:
 	scripts/ir_sum $(SIGNOFF_OUT)/ofdr_chan/report.json $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/report.json

@@ -76,15 +76,9 @@ proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
 
-if {[llength $fixed_outline] == 2} {
-    lassign $fixed_outline width height
-} else {
-    set core_area [expr {$cell_area / $target_utilization + $macro_area + $halo_area}]
-    set width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
-    set height [snap [expr {$core_area / $width}] $row_height]
-}
-set die_width [expr {$width + 2 * $core_margin_x}]
-set die_height [expr {$height + 2 * $core_margin_y}]
+lassign $die_size die_width die_height
+set width [expr {$die_width - 2 * $core_margin_x}]
+set height [expr {$die_height - 2 * $core_margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $width}] [expr {$core_margin_y + $height}]] \
     -site CoreSite

@@ -79,7 +79,7 @@ set area_arm [expr {($cell_area / $target_utilization + $sram_area + $halo_area)
 # for the tracks left after the adjustments to carry it at the usage set. A global
 # route of a 658 um arm with 739,000 um2 of cells used 167,000 gcell tracks of 7.2 um
 # on the two layers (1.2 m); on 3.69 tracks per um that needs 190 um of arm at 80%,
-# so the area at the target utilization sets the height while the top stays this size.
+# so the area at the target utilization set the frozen arm. Both estimates are reported.
 set horizontal_wire [expr {$cell_area * $horizontal_wire_per_area}]
 set tracks_per_um 0.0
 foreach layer {Metal3 Metal5} {
@@ -87,12 +87,17 @@ foreach layer {Metal3 Metal5} {
     set tracks_per_um [expr {$tracks_per_um + (1.0 - $routing_adjustment($layer)) * [$block getDbUnitsPerMicron] / $pitch}]
 }
 set routing_arm [expr {$horizontal_wire / ($width * $tracks_per_um * $horizontal_usage)}]
-set needed_arm [expr {max($area_arm, $routing_arm)}]
-set arm [expr {ceil(max($arm_height, $needed_arm) / $row_height) * $row_height}]
+set arm $arm_height
 set height [expr {2 * $partition_height + $arm}]
 
 set die_width [expr {$width + 2 * $core_margin_x}]
 set die_height [expr {$height + 2 * $core_margin_y}]
+
+# A partition of another size would move every edge and pin of the top.
+lassign $die_size frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+    error "die [format %.2f $die_width] x [format %.2f $die_height] um is not the frozen $frozen_width x $frozen_height um"
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $width}] [expr {$core_margin_y + $height}]] \
     -site CoreSite
@@ -356,7 +361,7 @@ foreach name [ports_by_prefix {rst_n test_mode scan_en scan_in* scan_out*}] {
 set free_area [expr {$width * $arm - $sram_area - $halo_area}]
 set report [open $build_dir/2_floorplan.rpt w]
 puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
-puts $report "arm_height_um [format %.2f $arm] (plan [format %.0f $arm_height], by area [format %.1f $area_arm], by routing [format %.1f $routing_arm])"
+puts $report "arm_height_um [format %.2f $arm] (by area [format %.1f $area_arm], by routing [format %.1f $routing_arm])"
 puts $report "horizontal_route_m [format %.2f [expr {$horizontal_wire / 1.0e6}]] on [format %.2f $tracks_per_um] tracks per um"
 puts $report "cells [llength [insts_of sg13g2_*]]"
 puts $report "cell_area_um2 [format %.0f $cell_area]"

@@ -20,7 +20,6 @@ proc level_gds {} {
 # FLOORPLAN
 
 set target_utilization 0.54
-set aspect_ratio 0.86          ;# height over width of the first estimate
 set halo 20.0
 set capture_band_rows 4        ;# read register in two rows, write register and hold cells in two
 set beside_bank0_width 80.0     ;# cells fixed in the east column beside bank 0
@@ -29,8 +28,7 @@ set site_width 0.48
 set core_margin_x 1.92           ;# keeps the edge rails and their vias inside the die
 set core_margin_y 3.78          ;# rows start on the site grid from the die origin
 
-# Fixed core size in um once the RTL is frozen; empty means sized from the netlist.
-set fixed_outline {}
+set die_size {1099.20 948.78}  ;# frozen at RTL freeze
 
 # PINS
 

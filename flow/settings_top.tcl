@@ -30,8 +30,9 @@ proc level_gds {} {
 # FLOORPLAN
 
 set channel_width 39.84          ;# 83 sites, the widest site multiple within the 40 um limit
-set arm_height 320.0           ;# least height; holds all top logic and both top SRAMs
-set target_utilization 0.60    ;# of the arm less SRAMs and halos; raises the arm if needed
+set die_size {2242.08 2566.62}  ;# frozen at RTL freeze
+set arm_height 661.50          ;# frozen at RTL freeze; holds all top logic and both top SRAMs
+set target_utilization 0.60    ;# of the arm less SRAMs and halos, reported against the frozen arm
 set horizontal_wire_per_area 1.7  ;# um of Metal3 and Metal5 route per um2 of cell area
 set horizontal_usage 0.8       ;# of the horizontal tracks left after the adjustments
 set channel_density 10         ;# percent of a channel open to cells

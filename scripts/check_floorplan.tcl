@@ -66,6 +66,17 @@ proc touches {a b} {
     return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
 }
 
+# The die box starts at the origin and has the frozen size, in the settings and in the database.
+proc die_result {block what setting frozen} {
+    lassign $frozen width height
+    result [expr {abs([lindex $setting 0] - $width) < 0.005 && abs([lindex $setting 1] - $height) < 0.005}] \
+        "$what die size is frozen at $width x $height um (flow: [join $setting { x }])"
+    lassign [box_of [$block getDieArea]] x1 y1 x2 y2
+    set box [list [um $block $x1] [um $block $y1] [um $block $x2] [um $block $y2]]
+    result [expr {$x1 == 0 && $y1 == 0 && abs([lindex $box 2] - $width) < 0.005 && abs([lindex $box 3] - $height) < 0.005}] \
+        [format "%s die box is (0, 0) to (%.2f, %.2f) um (database: (%.2f, %.2f) to (%.2f, %.2f))" $what $width $height {*}$box]
+}
+
 proc layer_index {name} {
     return [lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} $name]
 }
@@ -146,6 +157,7 @@ if {[catch {
 
     set block [load_block $build_dir/2_floorplan.odb]
     set die [box_of [$block getDieArea]]
+    die_result $block "partition" $die_size {1099.20 948.78}
     set core [box_of [$block getCoreArea]]
     lassign $core core_x1 core_y1 core_x2 core_y2
     set core_area [expr {[um $block [expr {$core_x2 - $core_x1}]] * [um $block [expr {$core_y2 - $core_y1}]]}]
@@ -277,11 +289,16 @@ if {[catch {
 
     # TOP
 
-    # The top's flow settings join once its stages exist; its limit is the top routing layer.
-    if {[file exists flow/settings_top.tcl]} {
-        set max_routing_layer ""
-        source flow/settings_top.tcl
-        result [expr {$max_routing_layer eq "TopMetal1"}] "top routes up to TopMetal1 (flow: $max_routing_layer)"
+    set max_routing_layer ""
+    source flow/settings_top.tcl
+    result [expr {$max_routing_layer eq "TopMetal1"}] "top routes up to TopMetal1 (flow: $max_routing_layer)"
+    result [expr {abs($arm_height - 661.50) < 0.005}] "top arm height is frozen at 661.50 um (flow: $arm_height)"
+
+    # The top's floorplan needs the routed partition, so it is held only where a run gives it.
+    if {[info exists ::env(TOP_FLOORPLAN_DB)]} {
+        die_result [load_block $::env(TOP_FLOORPLAN_DB)] "top" $die_size {2242.08 2566.62}
+    } else {
+        puts "note  top die box not checked: TOP_FLOORPLAN_DB not given"
     }
 } message]} {
     result 0 "could not run: $message"
