@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-chan synth-top ci signoff model cases rtl-tables clean \
-	ci-lock ci-model ci-coverage ci-mutants ci-global-place-chan ci-early-chan ci-early-top ci-floorplan-check
+	ci-lock ci-model ci-coverage ci-mutants ci-global-place-chan ci-early-chan ci-early-top ci-floorplan-check \
+	ci-bench-taps bench-taps
 
 include flow/settings.mk
 
@@ -73,12 +74,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 
 include flow/phys.mk
 include flow/checks.mk
-include flow/eco1.mk
 include flow/views.mk
 
 # CHECKS
 
-CI_STEPS := lock model design-top design-chan bench-top bench-chan bench-top_eco1 coverage mutants \
+CI_STEPS := lock model design-top design-chan bench-top bench-chan bench-taps coverage mutants \
 	global-place-chan early-chan early-top floorplan-check
 
 ci:
@@ -102,9 +102,12 @@ ci-design-%:
 ci-bench-%:
 	$(SIGNOFF_RUN) signoff/ofdr_$*.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$*-bench
 
-# The ECO's bench runs on the patched copy of the sources.
-ci-bench-top_eco1: eco1-sources
-	$(SIGNOFF_RUN) signoff/ofdr_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-ci/top_eco1-bench
+# The top's bench at another TAPS than the default, on the runs that need only sweep 0.
+ci-bench-taps:
+	scripts/bench_taps 2
+
+bench-taps:
+	scripts/bench_taps $(TAPS)
 
 # Line and branch coverage at 90% from RTL freeze on.
 ci-coverage:
@@ -131,35 +134,28 @@ ci-floorplan-check: global-place-chan
 	PLACED_DB=$(CHAN_PLACED_ODB) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Every level from RTL to GDS, the partition first, then the top as released in 1.1,
-# then the ECO on the top's routed database. The partition's sign-off runs beside the
-# top's layout, the top's beside the ECO stage, and the idle-power simulations beside
-# the ECO's sign-off, each side job on fewer cores. A failing run does not stop the
-# next, so that every report is written; the target fails if any failed. The sign-off
-# runs record their figures one after the other, since they write one file. The own
-# checks run on the ECO's database, the one handed off.
+# Every level from RTL to GDS, the partition first, then the full sign-off run of each
+# level and the own checks. The partition's sign-off runs beside the top's layout, on
+# fewer cores, and the idle-power simulations beside the top's sign-off. A failing run
+# does not stop the next, so that every report is written; the target fails if any
+# failed. Both sign-off runs record their figures, one after the other, since they
+# write one file.
 
 SIGNOFF_SIDE_JOBS ?= 4
 
 signoff:
 	@fail=0; mkdir -p $(BUILD)/signoff; \
-	$(MAKE) --no-print-directory -j 2 final-chan abstract-chan synth-top synth-eco1 || exit 1; \
+	$(MAKE) --no-print-directory -j 2 final-chan abstract-chan synth-top || exit 1; \
 	$(SIGNOFF) run -j $(SIGNOFF_SIDE_JOBS) signoff/ofdr_chan.toml --record --out $(BUILD)/signoff/ofdr_chan \
 		> $(BUILD)/signoff/ofdr_chan.log 2>&1 & chan=$$!; \
 	$(MAKE) --no-print-directory final-top || { wait $$chan; exit 1; }; \
+	mkdir -p build/checks; \
+	scripts/idle_power --simulate-only $(TOP_DIR)/final.v $(CHAN_DIR)/final.v > build/checks/power_simulation.log 2>&1 & sim=$$!; \
 	wait $$chan || fail=1; \
 	tail -3 $(BUILD)/signoff/ofdr_chan.log; \
-	$(SIGNOFF) run -j $(SIGNOFF_SIDE_JOBS) signoff/ofdr_top.toml --record --out $(BUILD)/signoff/ofdr_top \
-		> $(BUILD)/signoff/ofdr_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory final-eco1 || { wait $$top; exit 1; }; \
-	mkdir -p build/checks; \
-	SOURCE_DIR=$(ECO1_SRC) scripts/idle_power --simulate-only $(ECO1_DIR)/final.v $(CHAN_DIR)/final.v \
-		> build/checks/power_simulation.log 2>&1 & sim=$$!; \
-	wait $$top || fail=1; \
-	tail -3 $(BUILD)/signoff/ofdr_top.log; \
-	$(SIGNOFF_RUN) signoff/ofdr_top_eco1.toml --record --out $(BUILD)/signoff/ofdr_top_eco1 || fail=1; \
+	$(SIGNOFF_RUN) signoff/ofdr_top.toml --record --out $(BUILD)/signoff/ofdr_top || fail=1; \
 	wait $$sim || { fail=1; tail -5 build/checks/power_simulation.log; }; \
-	$(MAKE) --no-print-directory check-own-eco1 || fail=1; \
+	$(MAKE) --no-print-directory check-own || fail=1; \
 	test $$fail -eq 0
 
 # MODEL

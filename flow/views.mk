@@ -17,7 +17,7 @@ signoff_corner.fast := fast_1p32V_m40C
 
 # The sign-off run whose extraction and figures each level's views rest on.
 signoff_name.chan := ofdr_chan
-signoff_name.top := ofdr_top_eco1
+signoff_name.top := ofdr_top
 
 signoff_spef = $(VIEW_SIGNOFF_DIR)/$(signoff_name.$(1))/parasitics/$(signoff_corner.$(2)).spef
 
@@ -122,16 +122,15 @@ $(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef: $(VIEWS_DIR)/ofdr_chan/signoff_inputs.txt 
 		FLOW_LEF=$(CHAN_DIR)/ofdr_chan.lef $(CHAN_STAGE_ENV))
 
 # TOP
-# The top is handed off as the ECO left it. It was built and signed off with the
-# partition's flow views, and its models and constraints are written with them. Its
-# abstract counts the gates behind the partition pins from the partition's hand-off
-# abstract, and its netlist and constraints are read back onto the partition's hand-off
-# views.
+# The top was built and signed off with the partition's flow views, and its models and
+# constraints are written with them. Its abstract counts the gates behind the partition
+# pins from the partition's hand-off abstract, and its netlist and constraints are read
+# back onto the partition's hand-off views.
 
-top_VIEW_ENV = BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_DIR)/synth.v PARTITION_DIR=$(CHAN_DIR)
+top_VIEW_ENV = $(TOP_STAGE_ENV)
 top_handoff_views = $(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef $(VIEWS_DIR)/ofdr_chan/ofdr_chan.$(1).lib
 
-$(call view_rules,top,$(ECO1_DIR),$(CHAN_DIR)/ofdr_chan.lef $(CHAN_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(CHAN_DIR)/ofdr_chan.$(corner).lib),)
+$(call view_rules,top,$(TOP_DIR),$(CHAN_DIR)/ofdr_chan.lef $(CHAN_DIR)/final.gds $(foreach corner,$(VIEW_CORNERS),$(CHAN_DIR)/ofdr_chan.$(corner).lib),)
 
 $(VIEWS_DIR)/ofdr_top/ofdr_top.lef: $(VIEWS_DIR)/ofdr_top/signoff_inputs.txt $(VIEWS_DIR)/ofdr_chan/ofdr_chan.lef \
 		flow/views_lef.tcl $(wildcard flow/lef_antenna.tcl)
