@@ -102,7 +102,7 @@ that test or run has been done.
      - bench ``test=core_reset``
      - passes on RTL
    * - S1
-     - state 1's record starts d grid steps after state 0's; the ramp adds 2 pi d/1024 of false retardance per segment
+     - state 1's record starts 1,024 q + d grid steps after state 0's; the ramp adds 2 pi d/1024 of false retardance per segment
      - high
      - one grid across both states; ``jones`` rotates state-1 bins by -2 pi d n/1024
      - model identity case; bench sweep with a different d
@@ -228,12 +228,18 @@ that test or run has been done.
      - sign-off of ``ofdr_top_eco1`` (bench, gatesim, equiv) and its faults ``eco1_without_fix`` (RTL patch left out: bench fails) and ``eco1_release_1_1_netlist`` (1.1's netlist: gatesim fails)
      - closed in release 1.2: in release run r6 (eco1-r1) the strict bench and gate simulation pass on the ECO, equiv proves the patched RTL's netlist against the ECO's, and both faults are caught (``reg_ack 1 just after reg_rst_n fell``)
 
-The rotation of S1 is exact only for signal that lies on a bin. Window leakage from
-neighbouring bins keeps a column phase of 2 pi d (f - n)/1024, so with the Hann window a
-fibre without birefringence still reads about 2 pi d/1024 next to a single reflector,
-and a Rayleigh section reads a median of about 850 codes (0.08 rad) against about 1,100
-without the rotation. Removing the rest needs records that start on the same grid phase;
-this is a known weakness of the present plan.
+The rotation of S1 is exact only for scatter on a bin centre. State 1's record starts
+1,024 q + d grid steps after state 0's, so scatter at f = n + delta keeps a phase of
+2 pi delta (q + d/1024), and scatterers within one bin decorrelate the two columns of
+M(n). A fibre without birefringence made of continuous scatter reads a median of 10,858
+codes (1.04 rad) with the Hann window at d 64 and 16,193 codes (1.55 rad) with a flat
+window; one scatterer on each bin centre reads 2,912 codes at d 64 and 910 at d 20
+(``model/rayleigh_bias.py``). The bit-exact model and a floating-point chain agree
+within 600 codes, and the design matches the model bit for bit on the bench's vectors. The test vectors' "Rayleigh section"
+is such a bin-centred stimulus, one scatterer on each bin centre, and hides the effect.
+No rotation per bin removes it, because both states share one sweep, so the local
+retardance of continuous Rayleigh scatter is not measured. This is a known weakness of
+the present plan.
 
 "Passes on RTL" means the named bench run passes under the sign-off command's bench
 check. The partition's final netlist passes the bench in sign-off's gate simulation

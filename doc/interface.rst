@@ -143,12 +143,19 @@ A pair is taken on each cycle with ``adc_valid`` high, while the engine is enabl
   spacing flag.
 - ``adc_sweep`` and ``adc_state`` on one pair set the framing flag, abort a running sweep
   and start nothing.
-- Pairs after pair 2,047 without ``adc_sweep`` are ignored and set ``ERR_FLAGS``\[6];
-  the sweep is not aborted.
-- Pairs before the first ``adc_sweep`` after reset or enable are ignored, and so are the
-  pairs after an abort until the next ``adc_sweep``.
+- Pairs taken with the engine enabled between a completed sweep's pair 2,047 and the
+  next ``adc_sweep`` are ignored and set ``ERR_FLAGS``\[6]. That includes pairs after a
+  re-enable and after a pair with both strobes. No other pairs set it, and the sweep is
+  not aborted.
+- Pairs before the first ``adc_sweep`` after reset, and pairs after an abort until the
+  next ``adc_sweep``, are ignored.
 - With ``CTRL.enable`` low, a sweep that is being captured goes on. An ``adc_sweep``
-  during that capture aborts it with a framing error and starts nothing.
+  during that capture aborts it with a framing error and starts nothing. With the engine
+  disabled and no sweep being captured, pairs set no flag.
+- A short record is found when the state's last pair (local pair 1,023) is taken. A
+  framing or spacing fault on that pair is reported in its place.
+- A pair that aborts a sweep by framing or spacing is not taken, so its phase is not
+  checked.
 - ``STEP`` is taken at pair 0 of each sweep.
 
 Result stream
@@ -159,7 +166,9 @@ A standard valid/ready stream: a word transfers on a cycle with ``res_valid`` an
 reset, and ``res_data``, ``res_first`` and ``res_last`` hold while it waits. A sweep
 delivers 512 words in segment order, ``res_first`` with segment 0 and ``res_last`` with
 segment 511. ``res_ready`` may be low for any time; a sweep whose Jones pass finds
-results of an earlier sweep still in the buffer is dropped whole.
+results of an earlier sweep not yet transferred is dropped whole. A sweep's Jones pass,
+and the decision to drop it, come only after its pair 2,047 has been taken, so no word
+of an aborted sweep leaves.
 
 Register port
 -------------
@@ -169,6 +178,9 @@ A four-phase request and acknowledge on ``reg_clk``. The host raises ``reg_req``
 lowers ``reg_req``; ``reg_ack`` falls after it. ``reg_rdata`` is valid from the rise of
 ``reg_ack`` after a read until it falls, and is 0 after a write. The next request may
 rise once ``reg_ack`` is low.
+
+Each flag, count, ``STATUS`` bit and ``LAST_D`` follows its event within 64 ``clk``
+cycles. ``SWEEP_COUNT`` counts a sweep when its Jones pass ends.
 
 .. list-table:: Registers (word addresses, 32-bit data)
    :header-rows: 1
@@ -191,7 +203,7 @@ rise once ``reg_ack`` is low.
    * - 0x02
      - ``STATUS``
      - RO
-     - 0
+     - 0x8
      - [0] a sweep is being captured, [1] Jones pass running, [2] results in the result buffer, [3] window access allowed
    * - 0x03
      - ``STEP``
@@ -202,7 +214,7 @@ rise once ``reg_ack`` is low.
      - ``ERR_FLAGS``
      - RW1C
      - 0
-     - [0] framing, [1] short record, [2] phase jump, [3] pair spacing, [4] overrun, [5] window access refused, [6] extra pairs
+     - [0] framing (``adc_state`` misplaced or missing, or ``adc_sweep`` before pair 2,048 or with ``adc_state``), [1] short record, [2] phase jump, [3] pair spacing, [4] overrun, [5] window access refused, [6] extra pairs
    * - 0x05
      - ``SWEEP_COUNT``
      - RO
@@ -232,7 +244,7 @@ rise once ``reg_ack`` is low.
      - ``LAST_D``
      - RO
      - 0
-     - [9:0] grid steps between the record starts of the last sweep, mod 1,024
+     - [9:0] grid steps between the record starts, mod 1,024, of the last sweep that completed without an abort, dropped sweeps included
    * - other
      -
      -
@@ -266,7 +278,8 @@ Register access during a reset
   is pending when ``rst_n`` rises completes afterwards. While ``reg_rst_n`` is low the
   request flag is clear and ``reg_ack`` is low; a request that reached the core's
   synchronizer before the reset completes there with its own address and data, and its
-  acknowledge is discarded.
+  acknowledge is discarded. The host lowers ``reg_req`` while ``reg_rst_n`` is low. A
+  request still high after it is taken as a new one.
 
 Resets
 ------
@@ -330,11 +343,11 @@ Partition ports
    * - ``ctl_release``
      - in
      - 1
-     - release the held spectrum
+     - release the held spectrum; ignored while no spectrum is held
    * - ``ctl_abort``
      - in
      - 1
-     - cancel the latest armed record, its FFT and its spectrum
+     - cancel the latest armed record, its FFT and its spectrum; with ``ctl_arm`` in one cycle, the older record is cancelled and the new one starts
    * - ``bin_rd``, ``bin_addr``
      - in
      - 1, 9
@@ -354,7 +367,7 @@ Partition ports
    * - ``sts_error``
      - out
      - 1
-     - an arm was refused because a record still waited; cleared by ``ctl_abort``
+     - an arm was refused, which happens while ``sts_done`` is high (a complete record waits for or is being loaded by the FFT), also in the cycle of a ``ctl_release`` that starts the load, unless ``ctl_abort`` comes in the same cycle; cleared by ``ctl_abort``
 
 The sample window holds the last ``TAPS`` samples. A position interpolates between
 window taps ``TAPS/2-1`` and ``TAPS/2`` and uses the window as it stands after every

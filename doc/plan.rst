@@ -80,19 +80,25 @@ about 2,000 cycles of margin at full rate, and a late pass delays the next FFT i
 of corrupting a spectrum.
 
 Results are written to the result buffer during the Jones pass and leave on the 32-bit
-stream as the sink accepts them. A sweep whose Jones pass finds the result buffer not
-empty is dropped whole and counted, so the stream framing is never broken.
+stream as the sink accepts them. A sweep whose Jones pass finds results not yet
+transferred is dropped whole and counted, so the stream framing is never broken. The
+Jones pass and the drop decision wait until the sweep's pair 2,047 has been taken, also
+when its records end early, because an abort up to then cancels its spectra.
 
 Special cases
 -------------
 
 - A sweep is aborted and counted on a framing error (state strobe misplaced or missing,
-  pairs closer than 10 cycles), a short record, a phase jump, a partition overrun, or an
-  ``adc_sweep`` before its 2,048th pair. An extra ``adc_sweep`` also starts the next sweep.
+  or an ``adc_sweep`` before its 2,048th pair), on pairs closer than 10 cycles (the
+  spacing flag), a short record, a phase jump or a partition overrun. An extra
+  ``adc_sweep`` also starts the next sweep.
 - An abort sends ``ctl_abort`` to the partitions whose latest armed record belongs to the
   aborted sweep. Each cancels that record, its FFT whether waiting or running, and its
   spectrum if held. A spectrum of an older sweep that is still in its Jones pass stays
   held. No stale spectrum can therefore be paired with the next sweep.
+- Positions carry their sweep's parity from the tracker. Those of an aborted sweep that
+  are still in the tracker or the window stage are dropped at the centre registers, from
+  the cycle of the abort on, so none enters a record armed for a later sweep.
 - A dropped sweep releases all four spectra at once and re-arms nothing, since capture of
   the next sweep has already begun.
 - Disabling the engine lets a sweep that is being captured finish. The engine counts as
@@ -150,11 +156,22 @@ FFT
   takes two cycles. Bin n is read from address bitrev(n). The Nyquist bin is dropped.
 
 Jones stage
-  For bin n the stage forms M(n) from the four spectra. State 1's record starts d grid
-  steps after state 0's, which turns its bin n by 2 pi d n/1024. The stage rotates the
-  state-1 bins back by the same angle before forming M(n); without this, a fibre with no
-  birefringence would show a retardance of 2 pi d/1024 per segment. It then forms the
-  trace T of M(n) adj(M(n-1)) and D = det M(n) det M(n-1), with the identity for n = 0.
+  For bin n the stage forms M(n) from the four spectra. State 1's record starts
+  1,024 q + d grid steps after state 0's, with q of at least 1, because record 0's own
+  1,024 crossings lie between the two starts. This turns state 1's bin n by
+  2 pi d n/1024. The stage rotates the state-1 bins back by the same angle before forming
+  M(n); without this, a fibre with no birefringence would show a retardance of
+  2 pi d/1024 per segment. It then forms the trace T of M(n) adj(M(n-1)) and
+  D = det M(n) det M(n-1), with the identity for n = 0.
+
+  The rotation is exact only for scatter on a bin centre. Scatter at f = n + delta keeps
+  a phase of 2 pi delta (q + d/1024), so scatterers within one bin take different phases
+  and the two columns of M(n) decorrelate. No rotation per bin removes this, because both
+  states share one sweep. A fibre without birefringence made of continuous scatter reads a
+  median of 10,858 codes (1.04 rad) with the Hann window at d 64, and 16,193 codes
+  (1.55 rad) with a flat window (``model/rayleigh_bias.py``, eight sweeps per case,
+  q = 1). A floating-point chain gives the same within 600 codes. The local retardance of
+  continuous Rayleigh scatter is therefore not measured.
 
 Eigen unit
   The eigenvalues are the roots of l^2 - T l + D = 0. Retardance is
@@ -481,7 +498,9 @@ RTL freeze
 The RTL is frozen from the commit that records the routed runs chan-r3 and top-r1.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-The outline follows from the frozen netlists.
+The outline follows from the frozen netlists. The die sizes and the arm height stand in
+the flow settings; the top's floorplan stops on a die of another size, and the floorplan
+check holds each die box to them.
 
 - Partition: the scan-inserted netlist has 366,333 um2 of cells (24,252 cells). Its core
   less the three macros and their halos is 677,947 um2, so 54.0% utilization gives a
@@ -574,10 +593,11 @@ Release 1.1 clears ``reg_ack`` only through the core reset's ``reg_clk`` synchro
 (``u_reg_port.u_ack_reset``). When ``reg_rst_n`` falls with ``reg_ack`` high, the
 acknowledge stays high until the next ``reg_clk`` edge, and for as long as ``reg_clk``
 is stopped, where the interface notes require it low while either reset is low. Chip
-integration holds the 1.1 database, so the fix goes in as a functional ECO on 1.1's
-routed top. The 1.1 RTL, bench and flow scripts stay as they are, and ``make`` still
-builds 1.1's databases from them. The RTL and bench changes are patches in ``eco/`` that
-the build applies to a copy of the sources.
+integration held the 1.1 database, so release 1.2 took the fix as a functional ECO on
+1.1's routed top, with the RTL and bench changes as patches in ``eco/`` applied to a copy
+of the sources. The change is now part of the RTL and the bench, and later layouts are
+built from them. The ECO's patches and scripts stay in the tree outside the build; they
+run at the commit that the README names for release 1.2.
 
 The change
   ``reg_ack`` gets an asynchronous clear of its own, the AND of the two ``reg_clk``

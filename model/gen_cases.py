@@ -209,6 +209,7 @@ class Fibre:
         phase = np.exp(2j * math.pi * self.rng.uniform())
         self.reflectors.append((nu, amplitude * phase * self.round_trip(nu)))
 
+    # One scatterer on each bin centre, which the state-1 rotation makes exact.
     def rayleigh(self, first, last, level):
         for n in range(first, last + 1):
             rho = level * (self.rng.normal() + 1j * self.rng.normal()) / math.sqrt(2)
@@ -306,9 +307,9 @@ def fibre_products(rng, coefficients, first_grid, d):
 
 
 SWEEPS = [
-    dict(kind="connectors", text="connectors and a Rayleigh section with a birefringent and a PDL segment",
+    dict(kind="connectors", text="connectors and a bin-centred Rayleigh section with a birefringent and a PDL segment",
          fibre=fibre_connectors, advance=(995.0, 1008.0), start=1234.0),
-    dict(kind="long_section", text="long Rayleigh section with two birefringent segments and a PDL segment",
+    dict(kind="long_section", text="long bin-centred Rayleigh section with two birefringent segments and a PDL segment",
          fibre=fibre_long_section, advance=(1010.0, 992.0), start=40000.0),
     dict(kind="discrete_reflectors", text="discrete reflectors on and between bins, strong PDL segment",
          fibre=fibre_discrete, advance=(990.0, 1012.0), start=65000.0),

@@ -16,8 +16,8 @@ of reflectors whose round-trip Jones matrices follow birefringent and PDL segmen
 
 | sweep | kind | content | outcome |
 |---|---|---|---|
-| 0 | `connectors` | connectors and a Rayleigh section with a birefringent and a PDL segment | good, d = 19 |
-| 1 | `long_section` | long Rayleigh section with two birefringent segments and a PDL segment | good, d = 26 |
+| 0 | `connectors` | connectors and a bin-centred Rayleigh section (one scatterer on each bin centre) with a birefringent and a PDL segment | good, d = 19 |
+| 1 | `long_section` | long bin-centred Rayleigh section with two birefringent segments and a PDL segment | good, d = 26 |
 | 2 | `discrete_reflectors` | discrete reflectors on and between bins, strong PDL segment | good, d = 16 |
 | 3 | `far_section` | far section up to bin 470 | good, d = 21 |
 | 4 | `jones_products` | M(n) adj(M(n-1)) at diag(4,1) for n = 121, diag(1,-1) for n = 181, a half-wave retarder for n = 241 | good, d = 20 |
