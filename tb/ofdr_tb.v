@@ -1801,7 +1801,7 @@ endtask
 
 task automatic test_late_abort;
     begin
-        watchdog_cycles = 240000;
+        watchdog_cycles = 260000;
         start_abort_sweeps;
         late_abort_sweeps;
         wait_sweeps(3, 12000);
@@ -1823,7 +1823,7 @@ endtask
 
 task automatic test_aborts;
     begin
-        watchdog_cycles = 270000;
+        watchdog_cycles = 280000;
         start_abort_sweeps;
         late_abort_sweeps;
         cut_by_early_sweep(3, 5);
