@@ -10,7 +10,7 @@ foreach lib $::env(SRAM_LIBS) {
 }
 
 # SOURCES
-read_slang --top $::env(SYNTH_TOP) -G TAPS=$::env(TAPS) {*}$::env(RTL_FILES)
+read_slang --top $::env(SYNTH_TOP) -D OFDR_TAPS=$::env(TAPS) {*}$::env(RTL_FILES)
 setattr -unset init
 
 set constr [open $out_dir/abc.constr w]

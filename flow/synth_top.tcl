@@ -15,7 +15,7 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
     lappend blackboxes --blackboxed-module $module
 }
-read_slang --top $::env(SYNTH_TOP) -G TAPS=$::env(TAPS) {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang --top $::env(SYNTH_TOP) -D OFDR_TAPS=$::env(TAPS) {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 
 # PARTITION RESET SYNCHRONIZERS
@@ -25,7 +25,7 @@ setattr -unset init
 select -assert-count 8 {c:$driver$g_chan_reset*}
 setattr -set keep 1 {c:$driver$g_chan_reset*}
 
-# The partition is hardened at the same TAPS, and netlist readers take no parameters.
+# The black box carries the partition's default TAPS, and netlist readers take no parameters.
 foreach module $::env(SYNTH_BLACKBOXES) {
     setparam -unset TAPS t:$module
 }

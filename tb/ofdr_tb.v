@@ -78,11 +78,7 @@ wire        reg_ack;
 wire [31:0] reg_rdata;
 wire [19:0] scan_out;
 
-`ifdef OFDR_TAPS
-ofdr_top #(.TAPS(`OFDR_TAPS)) dut (
-`else
 ofdr_top dut (
-`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (1'b0),

@@ -1,8 +1,13 @@
 // Channel partition that resamples, windows and captures one detector record and holds its spectrum.
 `default_nettype none
 
+// TAPS for the whole design, set for every level's synthesis and simulation at once.
+`ifndef OFDR_TAPS
+`define OFDR_TAPS 4
+`endif
+
 module ofdr_chan #(
-    parameter TAPS = 4
+    parameter TAPS = `OFDR_TAPS
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,9 +1,12 @@
 // Ardmore-OFDR top level with the front end, four channel partitions, Jones stage and result stream.
 `default_nettype none
 
-module ofdr_top #(
-    parameter TAPS = 4
-) (
+// TAPS for the whole design, set for every level's synthesis and simulation at once.
+`ifndef OFDR_TAPS
+`define OFDR_TAPS 4
+`endif
+
+module ofdr_top (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
@@ -30,6 +33,10 @@ module ofdr_top #(
     output wire        reg_ack,
     output wire [31:0] reg_rdata
 );
+
+    // The partitions are hardened blocks and take no parameter, so the top cannot pass
+    // TAPS down. Both levels read it from the same macro instead.
+    localparam TAPS = `OFDR_TAPS;
 
     // CORE RESET
     wire core_rst_n;
@@ -252,7 +259,7 @@ module ofdr_top #(
     wire [3:0]   sts_ready;
     wire [3:0]   sts_error;
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan0 (
+    ofdr_chan u_chan0 (
         .clk (feed_clk[0]), .rst_n (chan_rst_n[0]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
         .smp_valid (smp_valid[0]), .smp_data (smp_data[13:0]),
@@ -262,7 +269,7 @@ module ofdr_top #(
         .sts_done (sts_done[0]), .sts_ready (sts_ready[0]), .sts_error (sts_error[0])
     );
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan1 (
+    ofdr_chan u_chan1 (
         .clk (feed_clk[1]), .rst_n (chan_rst_n[1]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
         .smp_valid (smp_valid[1]), .smp_data (smp_data[27:14]),
@@ -272,7 +279,7 @@ module ofdr_top #(
         .sts_done (sts_done[1]), .sts_ready (sts_ready[1]), .sts_error (sts_error[1])
     );
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan2 (
+    ofdr_chan u_chan2 (
         .clk (feed_clk[2]), .rst_n (chan_rst_n[2]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
         .smp_valid (smp_valid[2]), .smp_data (smp_data[41:28]),
@@ -282,7 +289,7 @@ module ofdr_top #(
         .sts_done (sts_done[2]), .sts_ready (sts_ready[2]), .sts_error (sts_error[2])
     );
 
-    ofdr_chan #(.TAPS(TAPS)) u_chan3 (
+    ofdr_chan u_chan3 (
         .clk (feed_clk[3]), .rst_n (chan_rst_n[3]), .test_mode (test_mode), .scan_en (scan_en),
         .scan_in (scan_in[15:12]), .scan_out (scan_out[15:12]),
         .smp_valid (smp_valid[3]), .smp_data (smp_data[55:42]),

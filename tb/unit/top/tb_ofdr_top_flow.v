@@ -3,8 +3,6 @@
 
 module tb_ofdr_top_flow;
 
-    parameter TAPS = 4;
-
     reg clk = 1'b0;
     reg reg_clk = 1'b0;
     always #3.65 clk = ~clk;
@@ -31,7 +29,7 @@ module tb_ofdr_top_flow;
     wire        res_last;
     wire [19:0] scan_out;
 
-    ofdr_top #(.TAPS(TAPS)) dut (
+    ofdr_top dut (
         .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .scan_en (1'b0), .scan_in (20'd0), .scan_out (scan_out),
         .adc_valid (adc_valid), .adc_data0 (adc_data0), .adc_data1 (adc_data1), .kclk_phase (kclk_phase),
         .adc_sweep (adc_sweep), .adc_state (adc_state),
