@@ -227,6 +227,30 @@ that test or run has been done.
      - ECO 1 on release 1.1's routed top: ``reg_ack`` is cleared by the AND of both ``reg_clk`` port resets, one new gate beside the register; the bench patch checks ``reg_ack`` 0.5 ns after either reset falls and on every change while a reset is low, and resets each of the three ways with a read acknowledged, with ``reg_clk`` running and stopped
      - sign-off of ``ofdr_top_eco1`` (bench, gatesim, equiv) and its faults ``eco1_without_fix`` (RTL patch left out: bench fails) and ``eco1_release_1_1_netlist`` (1.1's netlist: gatesim fails)
      - closed in release 1.2: in release run r6 (eco1-r1) the strict bench and gate simulation pass on the ECO, equiv proves the patched RTL's netlist against the ECO's, and both faults are caught (``reg_ack 1 just after reg_rst_n fell``)
+   * - C18
+     - ``sweep_ctrl`` started a sweep's Jones pass, or dropped it, as soon as its four spectra were held, while the sweep was still being captured. A later abort (close pair, misplaced ``adc_state``, phase jump, early ``adc_sweep``) cancelled the spectra under the running pass, which streamed 512 words, partly zero, and counted the sweep as written; with the result buffer full, the sweep was counted as both dropped and aborted
+     - high
+     - a complete bit per sweep tag, set when the tracker reports pair 2,047; the pass and the drop decision need it and no abort. A phase jump or short record that the tracker reports for the sweep before, after the next has started, aborts that sweep
+     - bench ``test=aborts`` (late aborts on pairs 2,043 to 2,047 of a fast sweep, for each cause, one with the sink stalled)
+     - passes on RTL and in release run r8 (top-r13, bench and gate simulation); fails on release 1.2's RTL (``result word 27f30000 with no sweep expected``, ``register 07 reads 00000001, expected 00000000``)
+   * - C19
+     - at full rate, an ``adc_sweep`` 10 cycles after pair p-1 left the second position of an interval with two crossings in the tracker's divider; it reached the state-0 partitions in the cycle of the new arm and became point 0 of the new record, so every result of the new sweep was wrong
+     - high
+     - positions carry their sweep's parity through the tracker and the window stage; ``chan_feed`` drops those of a cancelled sweep from the cycle of the cancel until the next sweep of that parity starts
+     - bench ``test=aborts`` (early ``adc_sweep`` on the first pair from 20 whose interval before it holds two crossings, p = 67 at TAPS 4) and ``scripts/bench_taps``
+     - passes on RTL at TAPS 2, 3, 4 and 8 and in release run r8 (top-r13); fails on release 1.2's RTL (``sweep file 0 segment 4 res_data 6b540cc3, expected 60000303``)
+   * - C20
+     - ``ofdr_top`` instantiated its partitions without a parameter, so at another TAPS they stayed at 4 under a tracker at the top's TAPS; make passed TAPS only to the partition's synthesis
+     - medium
+     - one macro, ``OFDR_TAPS``, sets the TAPS of both levels (a hardened partition takes no parameter override); make passes its ``TAPS`` to both syntheses and to ``scripts/bench_taps``
+     - ``scripts/bench_taps 2`` in CI (sweep 0 against the model's TAPS 2 results)
+     - passes; fails on release 1.2's RTL (``sweep file 0 segment 3 res_data 60000303, expected 0000ffff``)
+   * - C21
+     - the outline was not fixed: the partition's core was sized again from each netlist and the top's arm from its own cell area, and nothing checked the die box
+     - medium
+     - the die sizes and the arm height in the flow settings; the top's floorplan stops on another die; the floorplan check holds both die boxes; sign-off's goals ``die_width_um`` and ``die_height_um`` at both levels
+     - ``scripts/check_floorplan.tcl`` (CI and the own checks); sign-off goals
+     - release run r8: goals pass at both levels and the floorplan check passes on both floorplans (26 of 26); the check fails on a partition floorplan 0.48 um narrower and on a changed setting
 
 The rotation of S1 is exact only for scatter on a bin centre. State 1's record starts
 1,024 q + d grid steps after state 0's, so scatter at f = n + delta keeps a phase of
@@ -245,17 +269,17 @@ the present plan.
 check. The partition's final netlist passes the bench in sign-off's gate simulation
 (chan-r3); no gate-level run of the top has been made.
 
-Of the top's mutants, four survive the release run's draw (16, 17, 19 and 23) and were
-worked through from the RTL; release run r6's draw on the ECO's copy of the RTL leaves
-the same four mutations (the last numbered 24 there).
+Of the top's mutants, four survive the draw and were worked through from the RTL. Release
+run r8's draw on the present RTL leaves mutants 16, 17, 19 and 24, the same four
+mutations as the earlier releases (release 1.1 numbered the last one 23).
 Mutant 16 removes the reset of ``u_chan2.arm_q``, which
 still takes 0 on the first partition clock edge, since every clock gate is open in reset
 and the partition leaves reset four or more ``clk`` edges after ``rst_n``. Mutant 17
 holds a feed gate's test input at 1, so partition 0's clock runs between sweeps; only
 idle power shows it, and the bench may not look inside the design. Mutant 19 inverts a
 hold bit of the eigen ``segment_delay`` stage, which flips seven times between loads and
-is restored. Mutant 23 inverts ``isqrt`` ``lower_cycles[2]``, whose counter then never
-reaches zero between starts either. No legal input makes 16, 19 or 23 visible at the
+is restored. Mutant 24 inverts ``isqrt`` ``lower_cycles[2]``, whose counter then never
+reaches zero between starts either. No legal input makes 16, 19 or 24 visible at the
 ports; for 17 none was found, and none was proved absent.
 
 The control draw of the same runs leaves one survivor, mutant 105, which holds
@@ -279,3 +303,17 @@ Weaknesses found in this work and left open:
   clear of ``reg_ack`` has +0.343 ns of removal slack at the fast corner and +47.6 ns of
   recovery slack at the slow one). On 1.1's RTL the two-reset test reaches the bench's limit
   of ten errors before its new step, so that step was not seen to fail on 1.1.
+- On release 1.2's RTL the ``aborts`` run reaches the bench's limit of ten errors after
+  the first two late-abort causes, so the phase jump, the ``adc_sweep`` on pair 2,047 and
+  the early ``adc_sweep`` were seen to fail there only with the limit raised in a copy of
+  the bench that was not kept. ``DROP_COUNT`` is checked as an absolute count, so one
+  wrong drop repeats at every later check.
+- The early ``adc_sweep`` is tested at one pair p only. An interval with one crossing, and
+  a gap of 11 cycles or more, are not tested.
+- The path in which the tracker reports a phase jump of the sweep before after the next
+  sweep has started is not reached by any test. If it meets an abort of the current
+  sweep in the same cycle, ``ABORT_COUNT`` counts one abort for the two.
+- At a TAPS other than 4 only sweep 0 can be checked, because the model writes the other
+  sweeps' results at TAPS 4 only. ``scripts/bench_taps`` runs the late aborts and the early
+  ``adc_sweep`` there; the sign-off bench, coverage, mutants, the power workload and the
+  own simulations run at TAPS 4.

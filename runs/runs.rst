@@ -10,7 +10,8 @@ are trials in a build folder of their own, whose hold column is the flow's final
 at the slow corner; runs named a and r come from a clean checkout with 11 threads.
 Release 1.0 is chan-r5 with top-r8 (release run r2), release 1.1 is chan-r8 with
 top-r11 (release run r5), release 1.2 is chan-r9 with top-r12 and eco1-r1 (release run
-r6); every other run belongs to no release. Runs named eco1 apply ECO 1 to the routed
+r6), release 1.3 is chan-r11 with top-r13 (release run r8); every other run belongs to
+no release. Runs named eco1 apply ECO 1 to the routed
 top of release 1.1, and their cells column counts fill cells as the top's routed runs
 do.
 
@@ -533,6 +534,51 @@ do.
      - 0.080
      - 0.0
      - 0.057
+     - 0
+     - 0
+
+   * - chan-d5
+     - ofdr_chan
+     - trial, clean checkout of fd4574a: the repaired RTL with the outline from the settings, before the bench's new tests
+     - stopped at the ECO stage to free the cores for the release attempt; its placement, tree and route reports equal chan-r11's
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+   * - chan-r10
+     - ofdr_chan
+     - release attempt r7, clean checkout of 7206249
+     - stopped during detailed routing: the test command's partition mutant run could not build the top's bench (``Parameter not found: 'TAPS'``), so the top's TAPS became a macro (37b628a)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+   * - chan-r11
+     - ofdr_chan
+     - release run r8 (release 1.3), clean checkout of 37b628a: same netlist as release 1.2's partition, die and core from the settings
+     - full sign-off run: SIGNOFF PASS, 29 passed (goals 5 of 5 with the die goals); ``--release`` PASS, 30 passed
+     - 58,011
+     - 426,092
+     - 0.161
+     - 0.0
+     - 0.052
+     - 0
+     - 0
+   * - top-r13
+     - ofdr_top
+     - release run r8 (release 1.3): the repaired RTL laid out anew on chan-r11, die and arm from the settings
+     - full sign-off run: SIGNOFF PASS, 30 passed (goals 6 of 6 with the die goals); ``--release`` PASS, 31 passed; the nine own checks pass
+     - 102,945
+     - 918,847
+     - 0.052
+     - 0.0
+     - 0.059
      - 0
      - 0
 
