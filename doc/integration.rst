@@ -7,14 +7,10 @@ block runs on ``clk`` at 137 MHz and on the asynchronous register-port clock
 ``reg_clk``. Its function and port behaviour are in the interface document
 (*Ardmore-OFDR interface*), and its floorplan and clocking in the block plan
 (*Ardmore-OFDR block plan*). These notes give what the chip needs to place, power, clock,
-time and test the block. They describe release 1.2, which is release 1.1's routed top
-with ECO 1 (the register port's ``reg_ack`` cleared by either reset; block plan, section
-ECO 1). ECO 1 adds one cell and reroutes three nets, and keeps the pins, outline, clock
-tree, partitions and every other cell and wire of 1.1. Figures name the run that made
-them: release run r6 (build commit 4c23527, runs chan-r9, top-r12 and eco1-r1),
-which rebuilt 1.1's databases with its figures and then applied the ECO; the top's
-views were made from the ECO's database, the partition's from chan-r9's. Where a
-figure below names release run r5 (chan-r8, top-r11), release run r6 reproduced it.
+time and test the block. They describe release 1.3, in which both levels are laid out
+from the RTL. The RTL includes release 1.2's ECO 1 (block plan, section ECO 1).
+Figures name the run that made them: release run r8 (build commit 37b628a, runs
+chan-r11 and top-r13), from whose final databases the views of both levels were made.
 
 Pins
 ----
@@ -60,8 +56,8 @@ north to south in the order below. Buses run from bit 0 upward.
 The south pins share the 39.84 um channel between the two southern partitions. They
 alternate between Metal2 and Metal4 at 0.96 um per layer pair, starting next to ``clk``
 and spreading to both sides, so a Metal2 pin and a Metal4 pin can sit at the same x.
-The pin coordinates above are those of top-r11's final database (the same as release 1.0's
-top-r8), which ECO 1 keeps: eco1-r1's frozen check finds no change of pins or pin order.
+The pin coordinates above are those of top-r13's final database, and they have not
+changed since release 1.0.
 
 The partition's pins all sit on its south edge in its own frame, at a 2.4 um pitch on
 Metal2, going west from 12 um off its south-east corner: ``ctl_abort``, ``ctl_arm``,
@@ -81,44 +77,44 @@ mean below. The block's own latency is in its timing models already, and it must
 added again as a latency of the ``clk`` pin.
 
 The figures come from the clock report (``scripts/clock_report``, committed as
-``runs/eco1_clock_report.txt``) on release run r6, eco1-r1 with chan-r9, at the slow corner
+``runs/clock_report.txt``) on release run r8, top-r13 with chan-r11, at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with sign-off's parasitics and
 without OCV derates. Like sign-off, the report drives the ``clk`` pin with the
-constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.167 ns slow,
-0.067 ns fast, at the first loads of the pin) and the effect of its slew.
+constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.189 ns slow,
+0.076 ns fast, at the first loads of the pin) and the effect of its slew.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion (ns), clock report, eco1-r1 with chan-r9
+   * - ``clk`` insertion (ns), clock report, top-r13 with chan-r11
      - slow
      - fast
    * - mean at the top's registers (the port budgets' reference)
-     - 4.674
-     - 2.028
+     - 4.706
+     - 2.033
    * - mean at every flop and SRAM clock pin, both levels
-     - 4.677
-     - 2.012
+     - 4.717
+     - 2.020
    * - earliest to latest sink, both levels
-     - 4.476 to 5.029
-     - 1.927 to 2.240
+     - 4.534 to 5.057
+     - 1.939 to 2.253
    * - skew across both levels
-     - 0.554
-     - 0.313
+     - 0.524
+     - 0.314
    * - partition clock pins ``u_chan0/clk`` to ``u_chan3/clk``
-     - 3.385 to 3.403
-     - 1.430 to 1.435
+     - 3.428 to 3.444
+     - 1.440 to 1.444
 
 The specification's limits are 5.1 ns to every flop and SRAM clock pin and 0.7 ns of
-skew across both levels, judged at the slow corner, and the plan aims the mean at 4.8 ns;
-the mean stops 0.123 ns short of it (the release notes in the README say why).
+skew across both levels, judged at the slow corner. The plan aims the mean at 4.8 ns,
+and the mean stops 0.083 ns short of it, inside the plan's band of 0.1 ns.
 The partition clock pin figures are estimates, because the top is timed with the
 partition's Liberty view as the load of each pin. ``reg_clk`` reaches its 82 flops at
-0.440 to 0.466 ns (slow) and 0.186 to 0.206 ns (fast), on the same run (0.439 to
-0.465 ns slow before ECO 1, on release run r5).
+0.428 to 0.455 ns (slow) and 0.177 to 0.204 ns (fast), on the same run.
 
 The top's timing models count from an ideal edge at the pin instead, and give about
-0.22 ns less at the slow corner (4.453 ns against 4.674 ns at the top's flops) (the Views section has their figures). The latency that
+0.25 ns less at the slow corner, 4.461 ns against 4.706 ns at the top's flops (the
+Views section has their figures). The latency that
 the neighbours must match is the model's figure plus the delay of the chip's own
 buffer at our ``clk`` pin, which the clock report stands in for with sg13g2_buf_4.
 
@@ -202,25 +198,25 @@ the top's TopMetal2 straps comes on top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition (chan-r9)
-     - top (eco1-r1)
+     - partition (chan-r11)
+     - top (top-r13)
      - sum
      - limit
    * - VDD
      - 0.04%
-     - 0.08%
-     - 0.11%
+     - 0.12%
+     - 0.16%
      - 3%
    * - VSS
-     - 0.03%
-     - 0.06%
-     - 0.10%
+     - 0.04%
+     - 0.07%
+     - 0.11%
      - 3%
 
-Sign-off of eco1-r1 gives 132.19 mW for the block at the typical corner under the
-testbench's sustained workload (each partition copy counted with the 25.14 mW of
-chan-r9's own run), as top-r11 did for release 1.1. The figure rests on activity from
-a simulation without cell delays, so glitch power is left out.
+Sign-off of top-r13 gives 132.34 mW for the block at the typical corner under the
+testbench's sustained workload (each partition copy counted with the 25.18 mW of
+chan-r11's own run). The figure rests on activity from a simulation without cell
+delays, so glitch power is left out.
 
 Keep-outs and halos
 -------------------
@@ -250,7 +246,7 @@ Scan and test mode
 The block holds 20 scan chains of sg13g2_sdfrbp flops, each on a single clock and
 ordered by placement. Chains 4N to 4N+3 run through ``u_chanN``, 16 to 18 through the
 top's ``clk`` flops, and 19 through its ``reg_clk`` flops. The lengths below are those of
-the final databases of chan-r9 and eco1-r1, as ``scripts/scan_shift`` shifted them.
+the final databases of chan-r11 and top-r13, as ``scripts/scan_shift`` shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +259,7 @@ the final databases of chan-r9 and eco1-r1, as ``scripts/scan_shift`` shifted th
      - 639
    * - 16 to 18
      - ``clk``
-     - 2,108
+     - 2,112
    * - 19
      - ``reg_clk``
      - 82
@@ -273,7 +269,7 @@ test input and bypasses every reset synchronizer, so that ``rst_n`` and ``reg_rs
 reach the flops straight from the pins. ``scan_en`` selects the scan input of every
 flop. The tester holds ``test_mode`` high for the whole test, raises ``scan_en`` to
 shift at 25 MHz on both clocks, and holds both resets inactive while the chains shift.
-The longest chain takes 2,108 shift cycles, or 84.3 us at 40 ns. In functional use both
+The longest chain takes 2,112 shift cycles, or 84.5 us at 40 ns. In functional use both
 controls must be tied low. Sign-off times the ``func`` and ``shift`` modes only, so the
 capture cycle with ``test_mode`` high and ``scan_en`` low is not timed as a mode of its
 own.
@@ -328,13 +324,14 @@ each folder lists the files with the checksums of sign-off's inputs.
 
 The partition's folder holds the same views under ``ofdr_chan``. The partition's
 abstract, which the top was built with, carries the gate and diffusion areas of its pins
-(``flow/lef_antenna.tcl``), and the top's hand-off abstract counts the gates behind the
+(``flow/lef_antenna.tcl``). Its ``test_mode`` pin has no gate area, because it drives no
+gate inside the partition. The top's hand-off abstract counts the gates behind the
 partition pins in its own.
 
 Each timing model carries the level's own clock tree in its arcs from the clock pin,
 with the earliest and latest insertion at its registers as clock tree path arcs. The
 models leave out the ports' driving cell, so their latency starts at the clock pin
-itself. The partition's models, written from chan-r9 with sign-off's extraction, give
+itself. The partition's models, written from chan-r11 with sign-off's extraction, give
 these insertions from ``clk`` (ns):
 
 .. list-table::
@@ -346,22 +343,22 @@ these insertions from ``clk`` (ns):
      - latest
      - latest SRAM clock pin
    * - slow
-     - 1.086
-     - 1.239
-     - 1.501
-     - 1.497
+     - 1.096
+     - 1.246
+     - 1.469
+     - 1.449
    * - typ
-     - 0.711
-     - 0.812
-     - 1.023
-     - 1.018
+     - 0.719
+     - 0.817
+     - 1.004
+     - 0.977
    * - fast
-     - 0.505
-     - 0.577
-     - 0.752
-     - 0.748
+     - 0.512
+     - 0.581
+     - 0.743
+     - 0.712
 
-The top's models, written from eco1-r1 in the same way, give these insertions from
+The top's models, written from top-r13 in the same way, give these insertions from
 ``clk`` to its own flops, its SRAM clock pins and the partition clock pins (ns). The
 partitions' flops lie behind their clock pins and are inside the partition's models.
 
@@ -375,28 +372,28 @@ partitions' flops lie behind their clock pins and are inside the partition's mod
      - SRAM clock pins
      - partition clock pins
    * - slow
-     - 4.255
-     - 4.453
-     - 4.808
-     - 4.401 to 4.432
-     - 3.164 to 3.182
+     - 4.289
+     - 4.461
+     - 4.812
+     - 4.449 to 4.454
+     - 3.183 to 3.199
    * - typ
-     - 2.712
+     - 2.730
      - 2.842
-     - 3.099
-     - 2.803 to 2.827
-     - 2.006 to 2.016
+     - 3.108
+     - 2.831 to 2.833
+     - 2.014 to 2.024
    * - fast
-     - 1.873
-     - 1.965
-     - 2.176
-     - 1.934 to 1.954
-     - 1.366 to 1.372
+     - 1.884
+     - 1.962
+     - 2.182
+     - 1.950 to 1.953
+     - 1.368 to 1.373
 
-``reg_clk`` reaches its flops at 0.357 to 0.382 ns (slow), 0.229 to 0.250 ns (typ) and
-0.158 to 0.179 ns (fast) in the same models. The partition and top figures come from
+``reg_clk`` reaches its flops at 0.352 to 0.378 ns (slow), 0.222 to 0.248 ns (typ) and
+0.151 to 0.178 ns (fast) in the same models. The partition and top figures come from
 the ``clock_insertion`` files that ``make views`` wrote beside the models from release
-run r6's databases; release run r5's views (chan-r8, top-r11) gave the same figures.
+run r8's databases.
 
 What the views leave out
 ------------------------
