@@ -14,7 +14,7 @@ idle-power simulations, and the nine own checks. ``make`` ended with exit status
 Release attempt r7 (``runs/release-r7.rst``) had been stopped before it.
 
 Beside it ran, with their own folders: the test command from another clean clone
-(01:44:40 to 02:00:40), in this checkout with their own ``--out`` folders the
+(01:44:40 to 02:00:40, 13 passed, 0 failed), in this checkout with their own ``--out`` folders the
 partition's ``--release`` run (02:41:55 to 02:56:57) and the top's (03:57:27 to 04:16:30), and
 the stricter antenna deck of the flow notes on the top's GDS (04:07:45 to 04:30:08).
 
@@ -131,3 +131,6 @@ ratio up to 220 stand, and sign-off's antenna check passes at both levels.
 Not run: a gate-level simulation of the top's netlist outside sign-off's own
 (sign-off's gate simulation passed 24 of 24 items), shift-mode reset removal, and the
 bench at TAPS other than 4 in this run (the test command ran ``scripts/bench_taps 2``).
+
+After the record, the test command ran again from a fresh clone of 5bca507 with an empty
+HOME: 13 passed, 0 failed, 16 min 58 s.

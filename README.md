@@ -98,8 +98,9 @@ commit a070cc4.
 - `make views` built both levels' views from the run's databases, and its check
   passed 23 of 23 items at each level; the top's view GDS equals
   `build/ofdr_top/final.gds`.
-- The test command (`.ci/run` from a fresh clone of 37b628a with an empty HOME, beside
-  the release run): 13 passed, 0 failed, 16 min 0 s.
+- The test command (`.ci/run` from a fresh clone with an empty HOME): 13 passed,
+  0 failed, in 16 min 0 s on 37b628a beside the release run and in 16 min 58 s on
+  5bca507, whose later commits change only documents and run records.
 - Open items, each with its figure:
   - the size: the design places 169,295 cells against the requirements' about 80,000
     (141,385 synthesized). The top's own logic is 2.8 times its estimate of 16,000
