@@ -1692,6 +1692,8 @@ localparam EARLY_LAST  = 600;
 
 integer early_pair;
 integer sweep0_d;
+integer fast_d;
+integer fast_freeze;
 
 task automatic plan_abort_sweeps;
     integer p;
@@ -1709,6 +1711,8 @@ task automatic plan_abort_sweeps;
 
         build_fast_sweep;
         count_crossings(FAST_SWEEP);
+        fast_d = (record_line[1] - record_line[0]) & 1023;
+        fast_freeze = (1024 + record_end[1]) / 2;
         $display("TAPS %0d: early adc_sweep on pair %0d, fast sweep records complete on pairs %0d and %0d",
                  TAPS, early_pair, record_end[0], record_end[1]);
         if (early_pair < 0 || record_end[0] < 0 || record_end[1] < 0 ||
@@ -1817,6 +1821,33 @@ task automatic test_early_sweep;
     end
 endtask
 
+// A good sweep 0, then the fast sweep with its phase frozen from a state 1 pair before
+// its record completes, so that the record is short on the state's last eligible pair
+// (pair 2,047 at TAPS 2). The abort leaves LAST_D at sweep 0's d.
+task automatic test_short_end;
+    begin
+        watchdog_cycles = 80000;
+        start_abort_sweeps;
+        $display("TAPS %0d: d %0d for sweep 0, %0d for the fast sweep, frozen from pair %0d",
+                 TAPS, sweep0_d, fast_d, fast_freeze);
+        if (fast_d == sweep0_d || fast_freeze <= 1024) begin
+            $display("ERROR the short-end sweep cannot be planned for STEP %0d", step);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        drive_sweep(GOOD, 0, 0);
+        drive_sweep(SHORT_RECORD, fast_freeze, FAST_SWEEP);
+        wait_cycles(200);
+        reg_expect(ADDR_LAST_D, {22'd0, sweep0_d[9:0]});
+        check_abort(1, ERR_SHORT, 0);
+        wait_sweeps(1, 12000);
+        wait_cycles(200);
+        expect_sweeps(1);
+        expect_counters(1, 1, 0);
+        reg_expect(ADDR_LAST_D, {22'd0, sweep0_d[9:0]});
+    end
+endtask
+
 task automatic test_aborts;
     begin
         watchdog_cycles = 280000;
@@ -1855,6 +1886,8 @@ initial begin
         test_early_sweep;
     else if (test == "aborts")
         test_aborts;
+    else if (test == "short_end")
+        test_short_end;
     else begin
         $display("ERROR unknown test %0s", test);
         error_found;

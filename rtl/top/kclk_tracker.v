@@ -329,6 +329,8 @@ module kclk_tracker #(
     end
 
     // EVENTS
+    // A jump or a short record found on pair 2,047 aborts the sweep, so that pair does
+    // not complete it. At TAPS 2, state 1's last eligible pair is pair 2,047.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ev_valid <= 1'b0;
@@ -345,7 +347,7 @@ module kclk_tracker #(
             ev_short <= short;
             ev_d_valid <= first_point & x_state;
             ev_d <= grid - grid_first;
-            ev_sweep_done <= x_live & ~jump & (x_index == 11'd2047);
+            ev_sweep_done <= x_live & ~jump & ~short & (x_index == 11'd2047);
         end
     end
 
