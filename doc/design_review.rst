@@ -251,6 +251,12 @@ that test or run has been done.
      - the die sizes and the arm height in the flow settings; the top's floorplan stops on another die; the floorplan check holds both die boxes; sign-off's goals ``die_width_um`` and ``die_height_um`` at both levels
      - ``scripts/check_floorplan.tcl`` (CI and the own checks); sign-off goals
      - release run r8: goals pass at both levels and the floorplan check passes on both floorplans (26 of 26); the check fails on a partition floorplan 0.48 um narrower and on a changed setting
+   * - C22
+     - at TAPS 2 state 1's last eligible pair is pair 2,047, so a short state-1 record and "pair 2,047 taken" came in one tracker event; ``sweep_ctrl`` loaded ``LAST_D`` with the d of the sweep that this event aborted and set its complete bit. ``ABORT_COUNT``, ``ERR_FLAGS[1]`` and the stream were right. At TAPS 3 to 8 the short record is found on an earlier pair and the tracker halts
+     - medium
+     - the tracker reports a sweep as completed on pair 2,047 only without a jump or a short record in the same event
+     - bench ``test=short_end`` in ``scripts/bench_taps`` (TAPS 2 in CI): a good sweep 0, then the fast sweep with its phase frozen from a state-1 pair before its record completes, ``LAST_D`` read after the abort
+     - passes on RTL at TAPS 2, 3, 4 and 8 (``scripts/bench_taps``); fails on release 1.3's RTL at TAPS 2 (``register 0a reads 0000031f, expected 00000013``: the fast sweep's d 799 against sweep 0's 19)
 
 The rotation of S1 is exact only for scatter on a bin centre. State 1's record starts
 1,024 q + d grid steps after state 0's, so scatter at f = n + delta keeps a phase of
@@ -314,6 +320,7 @@ Weaknesses found in this work and left open:
   sweep has started is not reached by any test. If it meets an abort of the current
   sweep in the same cycle, ``ABORT_COUNT`` counts one abort for the two.
 - At a TAPS other than 4 only sweep 0 can be checked, because the model writes the other
-  sweeps' results at TAPS 4 only. ``scripts/bench_taps`` runs the late aborts and the early
-  ``adc_sweep`` there; the sign-off bench, coverage, mutants, the power workload and the
-  own simulations run at TAPS 4.
+  sweeps' results at TAPS 4 only. ``scripts/bench_taps`` runs the late aborts, the early
+  ``adc_sweep`` and the short record on the last pair (``test=short_end``) there; the
+  sign-off bench, coverage, mutants, the power workload and the own simulations run at
+  TAPS 4.
