@@ -330,26 +330,52 @@ module kclk_tracker #(
 
     // EVENTS
     // A jump or a short record found on pair 2,047 aborts the sweep, so that pair does
-    // not complete it. At TAPS 2, state 1's last eligible pair is pair 2,047.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ev_valid <= 1'b0;
-            ev_parity <= 1'b0;
-            ev_jump <= 1'b0;
-            ev_short <= 1'b0;
-            ev_d_valid <= 1'b0;
-            ev_d <= 10'd0;
-            ev_sweep_done <= 1'b0;
-        end else begin
-            ev_valid <= x_live;
-            ev_parity <= p_parity;
-            ev_jump <= jump;
-            ev_short <= short;
-            ev_d_valid <= first_point & x_state;
-            ev_d <= grid - grid_first;
-            ev_sweep_done <= x_live & ~jump & ~short & (x_index == 11'd2047);
+    // not complete it. A short record falls on pair 2,047 only where state 1's last
+    // eligible pair is pair 2,047 (LAST 1023, TAPS 2); at other TAPS it is found on an
+    // earlier pair and halts the tracker, and the event logic has no short term.
+    generate
+        if (LAST == 1023) begin : g_short_on_last
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ev_valid <= 1'b0;
+                    ev_parity <= 1'b0;
+                    ev_jump <= 1'b0;
+                    ev_short <= 1'b0;
+                    ev_d_valid <= 1'b0;
+                    ev_d <= 10'd0;
+                    ev_sweep_done <= 1'b0;
+                end else begin
+                    ev_valid <= x_live;
+                    ev_parity <= p_parity;
+                    ev_jump <= jump;
+                    ev_short <= short;
+                    ev_d_valid <= first_point & x_state;
+                    ev_d <= grid - grid_first;
+                    ev_sweep_done <= x_live & ~jump & ~short & (x_index == 11'd2047);
+                end
+            end
+        end else begin : g_short_before_last
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ev_valid <= 1'b0;
+                    ev_parity <= 1'b0;
+                    ev_jump <= 1'b0;
+                    ev_short <= 1'b0;
+                    ev_d_valid <= 1'b0;
+                    ev_d <= 10'd0;
+                    ev_sweep_done <= 1'b0;
+                end else begin
+                    ev_valid <= x_live;
+                    ev_parity <= p_parity;
+                    ev_jump <= jump;
+                    ev_short <= short;
+                    ev_d_valid <= first_point & x_state;
+                    ev_d <= grid - grid_first;
+                    ev_sweep_done <= x_live & ~jump & (x_index == 11'd2047);
+                end
+            end
         end
-    end
+    endgenerate
 
     // DIVIDERS
     // Both fractions divide rest * 64 by delta with rest < delta, one quotient bit a cycle.
