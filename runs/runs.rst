@@ -581,6 +581,28 @@ do.
      - 0.059
      - 0
      - 0
+   * - chan-r12
+     - ofdr_chan
+     - release attempt r9, clean checkout of 3d8098c: the netlist of chan-r11
+     - stopped during its sign-off run (gatesim and ir had passed); every stage report equals chan-r11's
+     - 58,011
+     - 426,092
+     - 0.169 (flow's final report)
+     - 0.0
+     - 0.169 (flow, slow)
+     - 0
+     - 0
+   * - top-r14
+     - ofdr_top
+     - release attempt r9: the tracker's sweep-done event with a short-record term at every TAPS; ABC mapped the top anew (44,595 synthesized cells)
+     - stopped in detailed routing: -0.929 ns after the tree and -1.202 ns after global-route repair at the tracker's ``delta_ahead`` (0.7 to 0.8 ns behind top-r13)
+     - 53,488
+     - 911,651
+     - -1.202 (global route, repaired)
+     - -1.948
+     - -0.018 (flow, slow)
+     - 0
+     - not run
 
 Records of the runs that decided something follow in the files beside this one.
 
