@@ -254,9 +254,9 @@ that test or run has been done.
    * - C22
      - at TAPS 2 state 1's last eligible pair is pair 2,047, so a short state-1 record and "pair 2,047 taken" came in one tracker event; ``sweep_ctrl`` loaded ``LAST_D`` with the d of the sweep that this event aborted and set its complete bit. ``ABORT_COUNT``, ``ERR_FLAGS[1]`` and the stream were right. At TAPS 3 to 8 the short record is found on an earlier pair and the tracker halts
      - medium
-     - the tracker reports a sweep as completed on pair 2,047 only without a jump or a short record in the same event
+     - the tracker reports a sweep as completed on pair 2,047 only without a jump or a short record in the same event; the short-record term stands where a short record can fall on pair 2,047 (state 1's last eligible pair is pair 2,047, TAPS 2)
      - bench ``test=short_end`` in ``scripts/bench_taps`` (TAPS 2 in CI): a good sweep 0, then the fast sweep with its phase frozen from a state-1 pair before its record completes, ``LAST_D`` read after the abort
-     - passes on RTL at TAPS 2, 3, 4 and 8 (``scripts/bench_taps``); fails on release 1.3's RTL at TAPS 2 (``register 0a reads 0000031f, expected 00000013``: the fast sweep's d 799 against sweep 0's 19)
+     - passes on RTL at TAPS 2, 3, 4 and 8 (``scripts/bench_taps``); fails on release 1.3's RTL at TAPS 2 (``register 0a reads 0000031f, expected 00000013``: the fast sweep's d 799 against sweep 0's 19). The short-record term is in the event logic only where TAPS is 2, so at TAPS 4 release run r10 rebuilt release 1.3's netlists and layout, and sign-off's equivalence check compares the repaired RTL with them (6 of 6 items at the top)
 
 The rotation of S1 is exact only for scatter on a bin centre. State 1's record starts
 1,024 q + d grid steps after state 0's, so scatter at f = n + delta keeps a phase of
@@ -275,9 +275,9 @@ the present plan.
 check. The partition's final netlist passes the bench in sign-off's gate simulation
 (chan-r3); no gate-level run of the top has been made.
 
-Of the top's mutants, four survive the draw and were worked through from the RTL. Release
-run r8's draw on the present RTL leaves mutants 16, 17, 19 and 24, the same four
-mutations as the earlier releases (release 1.1 numbered the last one 23).
+Of the top's mutants, four survive the draw and were worked through from the RTL. The draws
+of release runs r8 and r10 leave mutants 16, 17, 19 and 24, the same four mutations as
+the earlier releases (release 1.1 numbered the last one 23).
 Mutant 16 removes the reset of ``u_chan2.arm_q``, which
 still takes 0 on the first partition clock edge, since every clock gate is open in reset
 and the partition leaves reset four or more ``clk`` edges after ``rst_n``. Mutant 17

@@ -7,10 +7,11 @@ block runs on ``clk`` at 137 MHz and on the asynchronous register-port clock
 ``reg_clk``. Its function and port behaviour are in the interface document
 (*Ardmore-OFDR interface*), and its floorplan and clocking in the block plan
 (*Ardmore-OFDR block plan*). These notes give what the chip needs to place, power, clock,
-time and test the block. They describe release 1.3, in which both levels are laid out
-from the RTL. The RTL includes release 1.2's ECO 1 (block plan, section ECO 1).
-Figures name the run that made them: release run r8 (build commit 37b628a, runs
-chan-r11 and top-r13), from whose final databases the views of both levels were made.
+time and test the block. They describe release 1.4, in which both levels are laid out
+from the RTL. The RTL includes release 1.2's ECO 1 (block plan, section ECO 1). At TAPS 4
+release 1.4's netlists are release 1.3's, and its release run rebuilt the same layout.
+Figures name the run that made them: release run r10 (build commit 817436d, runs
+chan-r13 and top-r15), from whose final databases the views of both levels were made.
 
 Pins
 ----
@@ -56,7 +57,7 @@ north to south in the order below. Buses run from bit 0 upward.
 The south pins share the 39.84 um channel between the two southern partitions. They
 alternate between Metal2 and Metal4 at 0.96 um per layer pair, starting next to ``clk``
 and spreading to both sides, so a Metal2 pin and a Metal4 pin can sit at the same x.
-The pin coordinates above are those of top-r13's final database, and they have not
+The pin coordinates above are those of top-r15's final database, and they have not
 changed since release 1.0.
 
 The partition's pins all sit on its south edge in its own frame, at a 2.4 um pitch on
@@ -77,7 +78,7 @@ mean below. The block's own latency is in its timing models already, and it must
 added again as a latency of the ``clk`` pin.
 
 The figures come from the clock report (``scripts/clock_report``, committed as
-``runs/clock_report.txt``) on release run r8, top-r13 with chan-r11, at the slow corner
+``runs/clock_report.txt``) on release run r10, top-r15 with chan-r13, at the slow corner
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with sign-off's parasitics and
 without OCV derates. Like sign-off, the report drives the ``clk`` pin with the
 constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.189 ns slow,
@@ -86,7 +87,7 @@ constraints' sg13g2_buf_4, so each figure holds that cell's delay (0.189 ns slow
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` insertion (ns), clock report, top-r13 with chan-r11
+   * - ``clk`` insertion (ns), clock report, top-r15 with chan-r13
      - slow
      - fast
    * - mean at the top's registers (the port budgets' reference)
@@ -198,8 +199,8 @@ the top's TopMetal2 straps comes on top of these figures.
    :header-rows: 1
 
    * - rail
-     - partition (chan-r11)
-     - top (top-r13)
+     - partition (chan-r13)
+     - top (top-r15)
      - sum
      - limit
    * - VDD
@@ -213,9 +214,9 @@ the top's TopMetal2 straps comes on top of these figures.
      - 0.11%
      - 3%
 
-Sign-off of top-r13 gives 132.34 mW for the block at the typical corner under the
+Sign-off of top-r15 gives 132.34 mW for the block at the typical corner under the
 testbench's sustained workload (each partition copy counted with the 25.18 mW of
-chan-r11's own run). The figure rests on activity from a simulation without cell
+chan-r13's own run). The figure rests on activity from a simulation without cell
 delays, so glitch power is left out.
 
 Keep-outs and halos
@@ -246,7 +247,7 @@ Scan and test mode
 The block holds 20 scan chains of sg13g2_sdfrbp flops, each on a single clock and
 ordered by placement. Chains 4N to 4N+3 run through ``u_chanN``, 16 to 18 through the
 top's ``clk`` flops, and 19 through its ``reg_clk`` flops. The lengths below are those of
-the final databases of chan-r11 and top-r13, as ``scripts/scan_shift`` shifted them.
+the final databases of chan-r13 and top-r15, as ``scripts/scan_shift`` shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +332,7 @@ partition pins in its own.
 Each timing model carries the level's own clock tree in its arcs from the clock pin,
 with the earliest and latest insertion at its registers as clock tree path arcs. The
 models leave out the ports' driving cell, so their latency starts at the clock pin
-itself. The partition's models, written from chan-r11 with sign-off's extraction, give
+itself. The partition's models, written from chan-r13 with sign-off's extraction, give
 these insertions from ``clk`` (ns):
 
 .. list-table::
@@ -358,7 +359,7 @@ these insertions from ``clk`` (ns):
      - 0.743
      - 0.712
 
-The top's models, written from top-r13 in the same way, give these insertions from
+The top's models, written from top-r15 in the same way, give these insertions from
 ``clk`` to its own flops, its SRAM clock pins and the partition clock pins (ns). The
 partitions' flops lie behind their clock pins and are inside the partition's models.
 
@@ -393,7 +394,7 @@ partitions' flops lie behind their clock pins and are inside the partition's mod
 ``reg_clk`` reaches its flops at 0.352 to 0.378 ns (slow), 0.222 to 0.248 ns (typ) and
 0.151 to 0.178 ns (fast) in the same models. The partition and top figures come from
 the ``clock_insertion`` files that ``make views`` wrote beside the models from release
-run r8's databases.
+run r10's databases.
 
 What the views leave out
 ------------------------

@@ -342,8 +342,9 @@ to 0.2 ns for sg13g2_buf_1), keeping the one nearest 4.8 ns with the latest sink
 difference to sign-off's (0.012 ns in release attempt r3). Release attempt r3's clock
 report gives a mean of 4.778 ns, the latest sink at 5.051 ns and 0.440 ns of skew;
 release attempt r4's 4.758 ns, 5.063 ns and 0.469 ns. Neither attempt is signed off
-(their run records say why). Release run r8 (release 1.3) gives a mean of 4.717 ns,
-within the band, the latest sink at 5.057 ns and 0.524 ns of skew.
+(their run records say why). Release runs r8 and r10 (releases 1.3 and 1.4, one layout)
+give a mean of 4.717 ns, within the band, the latest sink at 5.057 ns and 0.524 ns of
+skew.
 
 The mean stops about 0.27 ns below the latest sink, which tails of about 2% of the
 sinks set (348 above 4.9 ns in attempt r3): in each partition, the capture-side flops

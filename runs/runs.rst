@@ -10,8 +10,8 @@ are trials in a build folder of their own, whose hold column is the flow's final
 at the slow corner; runs named a and r come from a clean checkout with 11 threads.
 Release 1.0 is chan-r5 with top-r8 (release run r2), release 1.1 is chan-r8 with
 top-r11 (release run r5), release 1.2 is chan-r9 with top-r12 and eco1-r1 (release run
-r6), release 1.3 is chan-r11 with top-r13 (release run r8); every other run belongs to
-no release. Runs named eco1 apply ECO 1 to the routed
+r6), release 1.3 is chan-r11 with top-r13 (release run r8), release 1.4 is chan-r13
+with top-r15 (release run r10); every other run belongs to no release. Runs named eco1 apply ECO 1 to the routed
 top of release 1.1, and their cells column counts fill cells as the top's routed runs
 do.
 
@@ -603,6 +603,28 @@ do.
      - -0.018 (flow, slow)
      - 0
      - not run
+   * - chan-r13
+     - ofdr_chan
+     - release run r10 (release 1.4), clean checkout of 817436d: the netlist of chan-r11
+     - full sign-off run: SIGNOFF PASS, 29 passed; ``--release`` PASS, 30 passed; netlist, DEF and every stage report equal chan-r11's
+     - 58,011
+     - 426,092
+     - 0.161
+     - 0.0
+     - 0.052
+     - 0
+     - 0
+   * - top-r15
+     - ofdr_top
+     - release run r10 (release 1.4): the short-record term of the tracker's sweep-done event only at TAPS 2, so the netlist of top-r13
+     - full sign-off run: SIGNOFF PASS, 30 passed; ``--release`` PASS, 31 passed; the nine own checks pass; netlist, DEF and every stage report equal top-r13's
+     - 102,945
+     - 918,847
+     - 0.052
+     - 0.0
+     - 0.059
+     - 0
+     - 0
 
 Records of the runs that decided something follow in the files beside this one.
 

@@ -8,18 +8,19 @@ four records with a 1,024-point real FFT in four hardened channel partitions
 bin in the top (`ofdr_top`) and streams local retardance and PDL for 512 segments per
 sweep. The design holds 14 SRAMs.
 
-![Routed top, release run r8 (top-r13), release 1.3](runs/images/top_route_r13.png)
+![Routed top, release run r10 (top-r15), release 1.4](runs/images/top_route_r15.png)
 
-Release 1.3 of the design is **signed off**, as releases 1.2, 1.1 and 1.0 were before
-it. Release 1.3 is a new layout of both levels from the RTL. The RTL repairs three
-functional defects of release 1.2 (design review C18 to C20), the flow holds the outline
-frozen at RTL freeze (C21), and the `reg_ack` clear that release 1.2 added by ECO 1 is
-now part of the RTL.
+Release 1.4 of the design is **signed off**, as releases 1.3, 1.2, 1.1 and 1.0 were
+before it. Release 1.4 repairs one functional defect of release 1.3 at TAPS 2 (design
+review C22). The repair changes the tracker's logic only where TAPS is 2, so at TAPS 4
+both synthesized netlists are release 1.3's byte for byte, and the release run rebuilt
+release 1.3's layout of both levels from them.
 
 ## Releases
 
 | release | build commit | record commit | `ofdr_chan` | `ofdr_top` | release run, date | what changed |
 |---|---|---|---|---|---|---|
+| 1.4 | 817436d | 375c927 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r13) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r15) | r10, 2026-12-26 | a short record on pair 2,047 aborts its sweep without completing it (C22); netlists and layout of 1.3 |
 | 1.3 | 37b628a | a070cc4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r11) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r13) | r8, 2026-12-26 | a sweep's Jones pass and drop decision wait for its pair 2,047 (C18); positions of an aborted sweep are dropped at the centre (C19); one TAPS macro for both levels (C20); frozen outline in the flow and the floorplan check (C21); ECO 1's change in the RTL |
 | 1.2 | 4c23527 | 73ac5d4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r9) | 1.1's top (top-r12): SIGNOFF PASS, 30; `--release` PASS, 31. After ECO 1 (`ofdr_top_eco1`, eco1-r1): SIGNOFF PASS, 32; `--release` PASS, 33 | r6, 2026-12-25 | ECO 1 on 1.1's routed top: `reg_ack` cleared by either register-port reset (C17) |
 | 1.1 | f749b86 | d5c68a1 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 (chan-r8) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 (top-r11) | r5, 2026-12-25 | SRAM input diodes at the floorplan (C11, C15), trunk padding (C12), second ECO round (C13, C14), one reset synchronizer per partition (C16) |
@@ -30,13 +31,14 @@ the build commit with an empty build folder. Its `--record` rewrites
 `runs/signoff.csv`, which the record commit adds with the run's clock and idle-power
 reports; that commit changes no input of the flow. `signoff run --release` at each
 level and `make views` then run in the same checkout on that run's databases. Each
-release's run record in `runs/` (`release-r2.rst` to `release-r8.rst`) gives its
+release's run record in `runs/` (`release-r2.rst` to `release-r10.rst`) gives its
 figures; failed attempts have records of their own and are no release.
 
 To rebuild a release, check out its build commit in a clone of this repository and run
 `make signoff` with the same thread count. The flow repeats exactly at a fixed thread
 count; another count gives another layout.
 
+    git checkout 817436d    # release 1.4
     git checkout 37b628a    # release 1.3
     git checkout 4c23527    # release 1.2: 1.1's levels, then ECO 1 on the top
     git checkout f749b86    # release 1.1
@@ -48,49 +50,49 @@ ECO 1's patches (`eco/`), its stages (`flow/eco1.mk`, `flow/eco1.tcl`,
 configuration (`signoff/ofdr_top_eco1.toml`) stay in the tree, outside the build and CI.
 They run at release 1.2's build commit 4c23527.
 
-## Targets (release 1.3, release run r8)
+## Targets (release 1.4, release run r10)
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, cycles per sweep | 20,480 | 20,480 | top-r13, sign-off bench |
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r11 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | top-r13 |
-| size: cells (requirements: about 80,000 placed cells and 14 SRAMs) | about 80,000 | **miss**: 169,295 placed and 141,385 synthesized; the top's own logic 53,643 placed and 44,381 synthesized against its 16,000; each partition 28,913 and 24,251 against 16,000; 14 SRAMs | top-r13 with chan-r11, sign-off's `placed_cells` and `synth_cells` |
-| outline, fixed at RTL freeze | 1,099.20 x 948.78 um and 2,242.08 x 2,566.62 um | equal (sign-off goals `die_width_um`, `die_height_um`; floorplan check) | chan-r11, top-r13 |
-| no word, drop or sweep count from a sweep aborted after its records are complete | bench | passes; fails on release 1.2's RTL | top-r13, bench run `test=aborts` |
-| an early `adc_sweep` with positions in flight leaves the new sweep exact | bench | passes; fails on release 1.2's RTL | top-r13, bench run `test=aborts`; `scripts/bench_taps` |
+| sustained throughput, cycles per sweep | 20,480 | 20,480 | top-r15, sign-off bench |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | chan-r13 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 | top-r15 |
+| size: cells (requirements: about 80,000 placed cells and 14 SRAMs) | about 80,000 | **miss**: 169,295 placed and 141,385 synthesized; the top's own logic 53,643 placed and 44,381 synthesized against its 16,000; each partition 28,913 and 24,251 against 16,000; 14 SRAMs | top-r15 with chan-r13, sign-off's `placed_cells` and `synth_cells` |
+| outline, fixed at RTL freeze | 1,099.20 x 948.78 um and 2,242.08 x 2,566.62 um | equal (sign-off goals `die_width_um`, `die_height_um`; floorplan check) | chan-r13, top-r15 |
+| no word, drop or sweep count from a sweep aborted after its records are complete | bench | passes; fails on release 1.2's RTL | top-r15, bench run `test=aborts` |
+| an early `adc_sweep` with positions in flight leaves the new sweep exact | bench | passes; fails on release 1.2's RTL | top-r15, bench run `test=aborts`; `scripts/bench_taps` |
+| a sweep aborted by a short record on its last pair completes nothing and leaves `LAST_D` as it was | bench at TAPS 2 | passes at TAPS 2, 3, 4 and 8; fails on release 1.3's RTL at TAPS 2 | `scripts/bench_taps`, run `test=short_end`, TAPS 2 in CI |
 | one TAPS for the whole design | TAPS 2 against the model | passes at TAPS 2, 3, 4 and 8; fails on release 1.2's RTL | `scripts/bench_taps`, TAPS 2 in CI |
-| partition setup / hold, extracted, slow / fast | >= 0 | +0.161 / +0.052 ns | chan-r11 |
-| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.052 / +0.059 ns | top-r13 |
-| flat timing, setup / hold, both modes | >= 0 | +0.052 / +0.052 ns | release run r8, `scripts/flat_timing` |
-| partition resets from their own synchronizers, recovery / removal, slow and fast | >= 0 | +2.336 / +0.641 ns at least | release run r8, `scripts/flat_timing` |
-| clock insertion, latest sink | <= 5.1 ns | 5.057 ns (mean 4.717 ns, plan 4.8 ns) | release run r8, `runs/clock_report.txt` |
-| clock skew across both levels | <= 0.7 ns | 0.524 ns | release run r8, `runs/clock_report.txt` |
-| idle power | <= 15% of full load | 7.1% (11.569 mW against 163.251 mW, typical, estimate) | release run r8, `runs/idle_power.txt` |
-| power at full load, typical corner | reported | 132.34 mW (activity without cell delays) | top-r13 |
-| hold buffers, IR sum, utilization, scan shift, four-state, floorplan | own checks | all pass (IR 0.16% and 0.11% per rail; floorplan 26 of 26) | release run r8 |
-| top mutants | >= 26 of 30 | 26 of 30 (control 19 of 20) | top-r13 |
-| top placed WNS, ideal clocks | >= -0.37 ns | -0.212 ns | top-r13 |
+| partition setup / hold, extracted, slow / fast | >= 0 | +0.161 / +0.052 ns | chan-r13 |
+| top setup / hold, extracted, slow / fast, both modes | >= 0 | +0.052 / +0.059 ns | top-r15 |
+| flat timing, setup / hold, both modes | >= 0 | +0.052 / +0.052 ns | release run r10, `scripts/flat_timing` |
+| partition resets from their own synchronizers, recovery / removal, slow and fast | >= 0 | +2.336 / +0.641 ns at least | release run r10, `scripts/flat_timing` |
+| clock insertion, latest sink | <= 5.1 ns | 5.057 ns (mean 4.717 ns, plan 4.8 ns) | release run r10, `runs/clock_report.txt` |
+| clock skew across both levels | <= 0.7 ns | 0.524 ns | release run r10, `runs/clock_report.txt` |
+| idle power | <= 15% of full load | 7.1% (11.569 mW against 163.251 mW, typical, estimate) | release run r10, `runs/idle_power.txt` |
+| power at full load, typical corner | reported | 132.34 mW (activity without cell delays) | top-r15 |
+| hold buffers, IR sum, utilization, scan shift, four-state, floorplan | own checks | all pass (IR 0.16% and 0.11% per rail; floorplan 26 of 26) | release run r10 |
+| top mutants | >= 26 of 30 | 26 of 30 (control 19 of 20) | top-r15 |
+| top placed WNS, ideal clocks | >= -0.37 ns | -0.212 ns | top-r15 |
 
-## Release 1.3
+## Release 1.4
 
-Built from commit 37b628a by release run r8 (`runs/release-r8.rst`, 3 h 8 min); record
-commit a070cc4.
+Built from commit 817436d by release run r10 (`runs/release-r10.rst`, 3 h 8 min); record
+commit 375c927. Release attempt r9 (3d8098c, `runs/release-r9.rst`) was stopped before it.
 
-- `ofdr_chan`: `SIGNOFF PASS` (chan-r11, 29 checks, with the die goals) and
-  `signoff run --release` PASS (30 checks). Its netlist is release 1.2's. With the die
-  and core now taken from the flow settings its layout is a new one, with setup
-  +0.161 ns and hold +0.052 ns.
-- `ofdr_top`: `SIGNOFF PASS` (top-r13, 30 checks, with the die goals) and
-  `signoff run --release` PASS (31 checks). Setup +0.052 ns, hold +0.059 ns, 132.34 mW.
-- A sweep's Jones pass and its drop decision wait until its pair 2,047 has been taken
-  (C18), so a sweep aborted after its records are complete sends no word and counts
-  only as aborted. Positions of an aborted sweep that are still in the tracker or the
-  window stage are dropped at the centre registers (C19), so an early `adc_sweep` leaves
-  the new sweep exact. `TAPS` is one macro for both levels (C20). The bench's new run
-  `test=aborts` and `scripts/bench_taps` fail on release 1.2's RTL and pass here.
-- The die sizes and the top's arm height are flow settings, the top's floorplan stops on
-  another die, and the floorplan check holds both die boxes (C21).
+- `ofdr_chan`: `SIGNOFF PASS` (chan-r13, 29 checks) and `signoff run --release` PASS
+  (30 checks). Its netlist is release 1.3's, and every stage report equals chan-r11's:
+  setup +0.161 ns, hold +0.052 ns.
+- `ofdr_top`: `SIGNOFF PASS` (top-r15, 30 checks) and `signoff run --release` PASS
+  (31 checks). Its synthesized netlist is release 1.3's byte for byte, and every stage
+  report equals top-r13's: setup +0.052 ns, hold +0.059 ns, 132.34 mW. Sign-off's
+  equivalence check compares it with the repaired RTL.
+- The tracker reports a sweep as completed on pair 2,047 only without a phase jump or a
+  short record in the same event (C22). A short record can fall on pair 2,047 only at
+  TAPS 2, where state 1's last eligible pair is pair 2,047; at TAPS 3 to 8 it is found
+  on an earlier pair and halts the tracker, and the event logic there is release 1.3's.
+  The bench's new run `test=short_end` (in `scripts/bench_taps`, TAPS 2 in CI) fails on
+  release 1.3's RTL at TAPS 2 and passes here at TAPS 2, 3, 4 and 8.
 - The nine own checks pass on the final databases, the floorplan check among them
   with both die boxes. The clock report and the idle-power report are
   `runs/clock_report.txt` and `runs/idle_power.txt`. The mean clock insertion is
@@ -99,8 +101,8 @@ commit a070cc4.
   passed 23 of 23 items at each level; the top's view GDS equals
   `build/ofdr_top/final.gds`.
 - The test command (`.ci/run` from a fresh clone with an empty HOME): 13 passed,
-  0 failed, in 16 min 0 s on 37b628a beside the release run and in 16 min 58 s on
-  5bca507, whose later commits change only documents and run records.
+  0 failed, in 16 min 55 s on 375c927, whose later commits change only documents and
+  run records; its `bench_taps 2` passed `test=short_end`.
 - Open items, each with its figure:
   - the size: the design places 169,295 cells against the requirements' about 80,000
     (141,385 synthesized). The top's own logic is 2.8 times its estimate of 16,000
@@ -118,8 +120,9 @@ commit a070cc4.
   - the bench's weaknesses listed at the end of the design review;
   - four top mutants and one control mutant survive, worked through from the RTL
     (design review);
-  - at a TAPS other than 4 only sweep 0 is checked, and a full `make signoff` is made
-    at TAPS 4 only;
+  - at a TAPS other than 4 only sweep 0 is checked, the new run `test=short_end` runs
+    only in `scripts/bench_taps` (Verilator, RTL), and a full `make signoff` is made at
+    TAPS 4 only, so the TAPS 2 event logic is in no netlist that was laid out;
   - the stricter antenna deck of the flow notes flags two gates at `u_chan2`'s pin edge
     in the top's GDS at a ratio of 207.5 against 200 (the notes let up to 220 stand);
     sign-off's antenna check passes;
@@ -127,14 +130,14 @@ commit a070cc4.
 
 ## Status
 
-Closed (each in `doc/design_review.rst`, cases C1 to C21): the findings of the design
+Closed (each in `doc/design_review.rst`, cases C1 to C22): the findings of the design
 review, the two ECO rounds of the flow, one Liberty for all tools, SRAM and partition
 antenna diodes, the idle-power and clock reports, the named timing exceptions
 (`runs/exceptions.rst`), one reset synchronizer per partition, the hand-off views
 (`make views`, `doc/integration.rst`), the `reg_ack` clear, the three functional repairs
-of release 1.3 and the frozen outline.
+of release 1.3, the frozen outline and the short record on the last pair (release 1.4).
 
-Open: the items of release 1.3 above. `signoff/pending` is empty.
+Open: the items of release 1.4 above. `signoff/pending` is empty.
 
 ## Use
 
